@@ -1,0 +1,661 @@
+=========================
+Sebastopol-MSHR interface
+=========================
+
+Sebastopol-MSHR sits beside the L1 data array of one compute unit. The LSU
+hands it the stores and loads that missed in L1, L2 returns the missing
+sectors, and the block writes merged sectors into the L1 array and answers
+the parked loads on the LSU's writeback port. This document gives what is
+seen at the ports and registers. The internals are in the specification.
+
+Addresses are byte addresses of 48 bits. A line is 128 bytes and is named by
+its address bits [47:7] (41 bits). A sector is 32 bytes, numbered 0 to 3
+within its line. Byte ``k`` of a 256-bit data field is bits ``[8k+7:8k]``,
+and bit ``k`` of a 32-bit mask belongs to byte ``k``.
+
+Clocks and cycles
+=================
+
+The block has three clocks, each asynchronous to the other two:
+
+========  ==========  ===========================================
+Clock     Period      Ports
+========  ==========  ===========================================
+``clk``   0.943 ns    LSU, L2, L1 write, texture bus, test
+``pclk``  10 ns       APB
+``tck``   40 ns       TAP
+========  ==========  ===========================================
+
+In scan shift all three run at 10 ns from one source. In this document a
+transfer "at edge n" happens on rising edge n of its clock, and "cycle n" is
+the clock period that begins with edge n. A register loaded at edge n drives
+its output during cycle n.
+
+Ports
+=====
+
+Every output except ``tap_tdo`` and the scan outputs is driven from a flop of
+its clock domain. Every ready is driven from a flop, so it never depends on
+the valid of the same cycle.
+
+Clocks and resets
+-----------------
+
+============  ===  =====  ======  ==================================================
+Port          Dir  Width  Clock   Meaning
+============  ===  =====  ======  ==================================================
+``clk``       in   1              Core clock
+``rst_n``     in   1      async   Core reset, active low
+``pclk``      in   1              APB clock
+``presetn``   in   1      async   APB reset, active low
+``tck``       in   1              TAP clock
+``trst_n``    in   1      async   TAP reset, active low
+============  ===  =====  ======  ==================================================
+
+Store in (north edge)
+---------------------
+
+================== === ===== ===== ============================================================
+Port               Dir Width Clock Meaning
+================== === ===== ===== ============================================================
+``lsu_st_valid``   in  1     clk   A store sector is presented
+``lsu_st_ready``   out 1     clk   The block can take a store at this edge
+``lsu_st_line``    in  41    clk   Line address, byte address [47:7]
+``lsu_st_sector``  in  2     clk   Sector within the line
+``lsu_st_data``    in  256   clk   Store data, byte ``k`` in ``[8k+7:8k]``
+``lsu_st_mask``    in  32    clk   Byte mask, bit ``k`` writes byte ``k``
+``lsu_st_idle``    out 1     clk   Every accepted store has been staged or presented on ``l1_wr_*``
+================== === ===== ===== ============================================================
+
+Load in (north edge)
+--------------------
+
+====================== === ===== ===== ============================================================
+Port                   Dir Width Clock Meaning
+====================== === ===== ===== ============================================================
+``lsu_ld_valid``       in  1     clk   A load is presented
+``lsu_ld_ready``       out 1     clk   The block can take a load at this edge
+``lsu_ld_line``        in  41    clk   Line address
+``lsu_ld_sector``      in  2     clk   Sector within the line
+``lsu_ld_lane_valid``  in  32    clk   Lanes that take part
+``lsu_ld_offset``      in  160   clk   Byte offset of lane ``i`` in the sector, ``[5i+4:5i]``
+``lsu_ld_size``        in  2     clk   0: 1 byte, 1: 2 bytes, 2 and 3: 4 bytes
+``lsu_ld_signed``      in  1     clk   Sign-extend 1- and 2-byte loads
+``lsu_ld_tag``         in  32    clk   Register tag, returned unchanged
+====================== === ===== ===== ============================================================
+
+Load response (north edge)
+--------------------------
+
+====================== === ===== ===== ============================================================
+Port                   Dir Width Clock Meaning
+====================== === ===== ===== ============================================================
+``lsu_wb_valid``       out 1     clk   A response is presented, at most one per cycle, no ready
+``lsu_wb_replay``      out 1     clk   With valid, the load must be reissued
+``lsu_wb_lane_valid``  out 32    clk   The load's lane_valid, zero on a replay
+``lsu_wb_data``        out 1024  clk   Lane ``i`` in ``[32i+31:32i]``, zero for lanes not valid
+``lsu_wb_tag``         out 32    clk   The load's tag
+====================== === ===== ===== ============================================================
+
+Miss request (south edge)
+-------------------------
+
+==================== === ===== ===== ============================================================
+Port                 Dir Width Clock Meaning
+==================== === ===== ===== ============================================================
+``l2_req_valid``     out 1     clk   A sector request is presented
+``l2_req_ready``     in  1     clk   L2 can take the request at this edge
+``l2_req_line``      out 41    clk   Line address
+``l2_req_sector``    out 2     clk   Sector
+``l2_req_id``        out 5     clk   MSHR index, returned with the fill
+==================== === ===== ===== ============================================================
+
+Fill (south edge)
+-----------------
+
+==================== === ===== ===== ============================================================
+Port                 Dir Width Clock Meaning
+==================== === ===== ===== ============================================================
+``l2_fill_valid``    in  1     clk   A fill sector is presented
+``l2_fill_ready``    out 1     clk   The block can take the fill at this edge
+``l2_fill_id``       in  5     clk   The request's ``l2_req_id``
+``l2_fill_sector``   in  2     clk   The request's sector
+``l2_fill_data``     in  256   clk   Sector data from L2
+==================== === ===== ===== ============================================================
+
+L1 array write (east edge)
+--------------------------
+
+==================== === ===== ===== ============================================================
+Port                 Dir Width Clock Meaning
+==================== === ===== ===== ============================================================
+``l1_wr_valid``      out 1     clk   A sector write is presented, no ready
+``l1_wr_line``       out 41    clk   Line address
+``l1_wr_sector``     out 2     clk   Sector
+``l1_wr_data``       out 256   clk   Data
+``l1_wr_byte_en``    out 32    clk   Bytes to write: all ones for a fill, the store mask for a late store
+``l1_wr_dirty``      out 32    clk   Bytes to mark dirty: the staged mask for a fill, the store mask for a late store
+``l1_wr_fill``       out 1     clk   1 for a merged fill, 0 for a late store
+==================== === ===== ===== ============================================================
+
+Texture bus (pass-through)
+--------------------------
+
+============= === ===== ===== ==================================================================
+Port          Dir Width Clock Meaning
+============= === ===== ===== ==================================================================
+``tex_in``    in  576   clk   Bus from the texture unit (east edge), bit 575 is its valid bit
+``tex_out``   out 576   clk   ``tex_in`` two cycles later, bits [574:0] held while valid is 0 (west edge)
+============= === ===== ===== ==================================================================
+
+APB (west edge)
+---------------
+
+================ === ===== ===== ================================================================
+Port             Dir Width Clock Meaning
+================ === ===== ===== ================================================================
+``apb_psel``     in  1     pclk  Select
+``apb_penable``  in  1     pclk  Access phase
+``apb_pwrite``   in  1     pclk  Write
+``apb_paddr``    in  12    pclk  Byte address, bits [1:0] are ignored
+``apb_pwdata``   in  32    pclk  Write data
+``apb_prdata``   out 32    pclk  Read data
+``apb_pready``   out 1     pclk  1 outside reset (no wait states), 0 while ``presetn`` is in effect
+``apb_pslverr``  out 1     pclk  1 for an address outside the register map
+================ === ===== ===== ================================================================
+
+TAP and test (west edge)
+------------------------
+
+============== === ===== ============ ============================================================
+Port           Dir Width Clock        Meaning
+============== === ===== ============ ============================================================
+``tap_tms``    in  1     tck rise     Test mode select
+``tap_tdi``    in  1     tck rise     Test data in
+``tap_tdo``    out 1     tck fall     Test data out
+``test_mode``  in  1     static       1 in scan shift and capture, 0 otherwise
+``scan_en``    in  1     clk          1 in scan shift
+``scan_in``    in  16    clk          Chain inputs
+``scan_out``   out 16    clk          Chain outputs
+============== === ===== ============ ============================================================
+
+In functional use ``test_mode`` and ``scan_en`` are held at 0 and
+``scan_in`` is don't-care. The chains exist only after scan insertion, so in
+the RTL ``scan_in`` is unused and ``scan_out`` is 0.
+
+Handshakes
+==========
+
+On the ``lsu_st_``, ``lsu_ld_``, ``l2_req_`` and ``l2_fill_`` interfaces a
+transfer happens at a rising edge of ``clk`` at which valid and ready are both
+high. Once a sender raises valid it must hold valid and its payload unchanged
+until the transfer. The sender must not wait for ready before raising valid.
+Ready may rise and fall at any time without a transfer. The block obeys the
+same rules as the sender on ``l2_req_``.
+
+The writeback and the L1 write have no ready. The LSU reserves its register
+file write port for every cycle, and L1 takes every write.
+
+Stores
+======
+
+A store writes the bytes of its mask into its sector. The block takes one
+store per cycle, sustained, as long as MSHRs are free.
+
+For every accepted store the masked bytes reach the L1 array exactly once.
+They go either into the merged fill of the sector or, when the store comes
+too late for the merge, into a late store write (``l1_wr_fill`` = 0,
+``l1_wr_byte_en`` = ``l1_wr_dirty`` = the mask) that follows the fill's own
+write. In both cases L1 ends up with the store's bytes over the fill's bytes.
+
+The store's lookup decides what happens:
+
+* Line without an MSHR: the lowest free MSHR index is allocated, the sector
+  is requested from L2 and the store is staged.
+* Sector idle in a live MSHR: the sector is requested and the store is staged.
+* Sector requested and its fill not yet past the staging read: the store is
+  staged, or forwarded into the merge (see the collision table).
+* Sector closed (its fill has passed the staging read) or merged: late store write.
+
+A store with mask 0 behaves like any other store and only allocates or
+requests. An MSHR is allocated only while fewer than ``MSHR_LIMIT`` are in
+use, so no index at or above ``MSHR_LIMIT`` is ever allocated from an idle
+block. A store that needs a new MSHR when none may be allocated waits inside
+the block, and ``lsu_st_ready`` falls once the stores behind it fill the
+skid.
+
+``lsu_st_idle`` is high in cycle n only when every store accepted at edge n
+or earlier has been written into staging or has been presented on
+``l1_wr_*``. It falls at the edge at which a store is accepted.
+
+Example. A store accepted at edge 20 is in S2 in cycle 22 and writes staging
+at edge 23. With no other store in the block, ``lsu_st_idle`` is low from
+edge 20 and high again from edge 23 at the earliest, so the LSU sees it high
+at edge 24 and may present a load of the same bytes then.
+
+Loads
+=====
+
+A load reads one to four bytes per valid lane from one sector. It parks in
+one of 128 entries until its sector has been merged, and is then answered.
+
+* Line without an MSHR: an MSHR is allocated as for a store, the sector is
+  requested and the load parks.
+* Sector idle: it is requested and the load parks.
+* Sector requested or closed: the load parks.
+* Sector merged when the load looks it up: replay.
+
+A parked load is answered with ``lsu_wb_valid`` = 1, ``lsu_wb_replay`` = 0,
+its tag and lane_valid, and the data of each valid lane. For lane ``i`` with
+offset ``o`` and ``n`` bytes (1, 2 or 4 by size) the lane data holds bytes
+``(o + k) mod 32`` of the merged sector for ``k = 0 .. n-1``, little-endian,
+zero-extended, or sign-extended when ``lsu_ld_signed`` is 1 and ``n`` is 1 or 2.
+A parked load can still be answered with a replay when the merged data has
+no entry in the block's merged-sector buffer at the time it is picked. This
+happens when the four entries are all held by earlier fills whose loads are
+still being answered.
+
+Example. A lane with offset 30, size 1 (2 bytes) and signed set reads bytes
+30 and 31 of the sector. With byte 30 = ``0x34`` and byte 31 = ``0x92`` the
+lane returns ``0xFFFF9234``. With offset 31 and size 2 it reads bytes 31, 0,
+1 and 2.
+
+A replay carries the tag, zero lane_valid and zero data. The LSU must reissue
+the load. The block never replays a load whose sector is not merged, so a
+reissued load hits in L1 unless L1 has lost the line (see Eviction).
+
+Every accepted load gets exactly one response. Responses leave in any order,
+and wakeups take the writeback port before replays. Parking and wakeup share
+one access per cycle to the parked-load memories, so loads that all park and
+wake sustain at least one load every two cycles.
+
+Backpressure
+============
+
+Each of the two LSU ports has a port register and a one-entry skid, and its
+ready falls once the skid is full. That happens when the pipeline behind it
+stalls:
+
+* a store in S2 or a load in L2 waits for an MSHR
+* a late store waits for room in the late-store queue
+* a load waits for a free parked entry, for the parked-load port, or for
+  the writeback port to send its replay.
+
+Both readys also fall during a BIST drain and run, and while a line that is
+due to retire is held back again and again by new misses to it (see
+Retirement). ``l2_fill_ready`` falls only in reset, during a BIST run and for
+single cycles given to late stores.
+
+Latency
+=======
+
+The figures below hold when nothing stalls. They are given to help read
+waveforms, and the order of responses stays free.
+
+=================================================== ===================================
+Event                                               Cycle
+=================================================== ===================================
+Store accepted at edge n writes staging             at edge n+3
+Its sector's request appears on ``l2_req_*``        cycle n+5
+Fill accepted at edge m appears on ``l1_wr_*``      cycle m+4
+A load woken by that fill appears on ``lsu_wb_*``   cycle m+7
+Load accepted at edge n on a merged sector replays  cycle n+3
+=================================================== ===================================
+
+Misses to L2
+============
+
+One request is sent for each transition of a sector from idle to requested.
+``l2_req_id`` is the MSHR index and ``l2_req_line`` the MSHR's line. Requests
+wait without loss while ``l2_req_ready`` is low, and their order is free.
+
+L2 must answer each request with exactly one fill carrying the request's id
+and sector, in any order, after the request's transfer. A fill whose
+``(id, sector)`` is not in the requested state is accepted, dropped and
+counted as a stray fill, with no L1 write.
+
+Fills and L1 writes
+===================
+
+A fill for a requested sector is merged byte by byte with the staged bytes
+(staged bytes win), and is written to L1 with ``l1_wr_fill`` = 1,
+``l1_wr_byte_en`` all ones and ``l1_wr_dirty`` set to the bytes staged by
+stores. A fill accepted at edge n is presented on ``l1_wr_*`` in cycle n+4
+(the limit is cycle n+5), and the sector is merged from then on.
+
+``l2_fill_ready`` is high except in reset, while the block drains or runs
+BIST, and for one cycle when a late store has waited ``LATE_WAIT`` cycles for
+the L1 write port. Merged fills take the L1 write port first, and late stores
+use the cycles that fills leave free.
+
+Retirement and the L1 line
+==========================
+
+A merged sector returns to idle, and an MSHR with no requested sector is
+freed, once all of the following hold:
+
+* ``RETIRE_HOLD`` cycles have passed since the MSHR was allocated and since
+  its line's last L1 write (a late store waiting in the queue counts as a
+  write in every cycle it waits)
+* no parked load points at the MSHR
+* no accepted store or load for the line is still in the block, from the
+  input skid to the lookup, the wait for an MSHR and the wait for the L1
+  write port.
+
+A miss to the line after that requests the sector again, or allocates a new
+MSHR. A line whose hold has run out is checked in turn with the others. When
+it has been found held back by misses in the block eight times, the block
+drops both LSU readys until the line has retired or returned its merged
+sectors to idle, so a stream of retries cannot keep it alive.
+
+The LSU and L1 must keep these rules:
+
+* The LSU presents a miss within ``LSU_DEPTH`` = 8 cycles of its L1 tag
+  lookup. A miss that ready has held back longer is looked up again before it
+  is presented. ``RETIRE_HOLD`` is never below 16, so a miss that looked up L1
+  before the line was written always finds the MSHR still there and never
+  refetches a line that L1 already holds dirty.
+* L1 keeps a line at least ``RETIRE_HOLD`` cycles after its last ``l1_wr``
+  transfer. An L1 that keeps every written line for 255 cycles meets this
+  for every setting of the register.
+
+Ordering
+========
+
+A parked load returns its sector as merged at its fill, with every store
+staged before the fill, older or younger than the load. The block keeps no
+order between the store and load paths, so the LSU orders one warp's
+accesses to the same bytes:
+
+* A load after a store to the same bytes: the LSU holds the load until
+  ``lsu_st_idle`` has been sampled high at an edge after the store's transfer.
+  While it holds such a load it presents no new store, so ``lsu_st_idle``
+  rises once the stores already accepted have drained.
+* A store after a load of the same bytes: when the load must return the old
+  bytes, the LSU holds the store until the load's response.
+
+Collisions
+==========
+
+The tables below give the outcome wherever two requests can meet on one
+address or resource. Stage names are those of the specification (store S0 to
+S2, load L0 to L2, fill F0 to F4). Without stalls a store accepted at edge
+n is in S2 in cycle n+2, a load accepted at edge n is in L2 in cycle n+2, and
+a fill accepted at edge m is in F1 in cycle m+1 and F3 in cycle m+3.
+
+Store and fill on one sector
+----------------------------
+
+A store reads its sector's state in S2, and the fill closes the sector at
+the end of F1. The offset is the cycle of the store's S2 less the cycle of
+the fill's F1. With no stalls it is the store's transfer edge less the
+fill's transfer edge, plus one.
+
+======== ============================================== ====================================================
+S2 - F1  What happens                                   L1 writes
+======== ============================================== ====================================================
+-2, -1   Staged before the fill reads staging           Fill write contains the store's bytes, dirty
+0        Staged at the read edge and forwarded          Fill write contains the store's bytes, dirty
++1 to +4 Sector closed or merged, late store            Fill write without the store, then the late store
+======== ============================================== ====================================================
+
+Example. A fill accepted at edge 40 reads staging in cycle 41. A store
+accepted at edge 40 has S2 in cycle 42 (offset +1) and becomes a late store,
+written to L1 after the fill's write in cycle 44. A store accepted at edge 39
+is forwarded into the fill.
+
+Of two stores to the same bytes the younger always wins. A store staged
+before F1 and one forwarded in F1 are merged in order, and late stores are
+written in their order of acceptance.
+
+Load and fill on one sector
+---------------------------
+
+The offset is the cycle in which the load's park write happens, less the
+fill's F3 (the cycle in which the sector becomes merged). Without stalls the
+park write is in L2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Park write in F1 or earlier
+     - Parked and woken by the update in F3. Answered with data when the fill
+       took a merged-sector buffer entry, otherwise with a replay
+   * - Park write in F2 or F3
+     - Parked and woken (in F3 itself, in the same cycle). Answered with data
+       only when another load of the same MSHR was parked by F1, so that the
+       fill took a buffer entry, otherwise with a replay
+   * - Load in L1 in F3
+     - Replay
+   * - Load in L2 in F3 with its park write held
+     - Replay
+   * - Lookup after F3
+     - Replay (sector merged)
+
+The fill takes a buffer entry in F2 when its MSHR has at least one parked
+load (on any sector) and one of the four entries is free. An entry stays
+taken until every load woken by its fill has been picked.
+
+Other meetings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Retire and a new miss to the line
+     - A miss accepted before the MSHR frees merges with it and keeps it. A
+       miss accepted after allocates again. Which one a miss accepted in the
+       freeing cycle gets is free.
+   * - Park write and wakeup on the parked-load port
+     - The wakeup read goes first. A park write that has lost the port
+       ``PARK_AGE`` cycles in a row stops the picker for one cycle and takes
+       the port, so it waits at most ``PARK_AGE`` + 1 cycles. The load
+       pipeline stalls while the park write waits.
+   * - Late store and fill on the L1 write port
+     - The merged fill goes first. Late stores wait in a two-entry queue and
+       take cycles without a fill. When the oldest has waited ``LATE_WAIT``
+       cycles, ``l2_fill_ready`` drops for one cycle, and the free slot
+       reaches the L1 port four cycles later. A late store is always written
+       after the fill of its own sector.
+   * - Younger store and a parked load
+     - The load returns the younger store's bytes when the store was staged or
+       forwarded before its sector's fill (see Ordering).
+   * - Store and load on the same new line in one cycle
+     - They share one MSHR. A request waiting for an MSHR compares with every
+       line and with the allocation of the cycle, and merges when its line has
+       appeared.
+   * - Two requests for one sector
+     - One L2 request, one fill, one L1 write of the merged sector.
+   * - L1 eviction of a live line
+     - Not allowed within ``RETIRE_HOLD`` cycles of the line's last L1 write.
+       Loads that miss L1 during that time get replays until the sector
+       returns to idle, then request it again.
+   * - Fills for one MSHR
+     - Any order, one per requested sector.
+
+Eviction
+--------
+
+If L1 evicts a line after the hold, every sector of it is idle in the block
+and a later miss fetches it again. While the hold runs, a load that misses
+in L1 on a merged sector gets a replay, and its retries end at most
+``RETIRE_HOLD`` cycles after the line's last L1 write, when the sector
+returns to idle and the next retry requests it from L2.
+
+One case is not yet covered. A store that waits inside the block (behind a
+store that waits for an MSHR) for longer than ``RETIRE_HOLD`` after its
+line's last L1 write becomes a late store to a line that L1 may already have
+evicted. The design review lists it as open (row R3).
+
+Reset at the ports
+==================
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. While a domain is in reset, every ready and every outgoing
+valid of its ports is low, from the moment the reset is asserted until the
+synchronizer releases it, so no port accepts or sends a transfer while the
+logic behind it is in reset. The readys rise within 4 cycles of the port's
+clock after the reset input rises. A request presented in the first cycle
+after that waits for ready and is then taken normally.
+
+=========== ============================================================================================
+Reset alone What happens
+=========== ============================================================================================
+``rst_n``   All core state is lost: MSHRs, staged data, parked loads, pipelines, counters and the
+            BIST engine. The LSU and L2 ports that face the block must be reset with it, because
+            both sides forget outstanding requests. ``lsu_st_idle`` is high from the first ``clk`` edge in reset. The core
+            uses the reset values of the limits until the next limits transfer lands. APB keeps
+            working and the counters read 0 after the next snapshot. The TAP keeps working, and a
+            BIST run in progress is reported as aborted (see BIST access).
+``presetn`` The APB registers return to their reset values, ``apb_pready`` is low until release,
+            and the reset values reach the core with the next limits transfer. An APB transfer begun
+            during the reset waits and completes after release. Core traffic is not disturbed.
+``trst_n``  The TAP returns to Test-Logic-Reset with IDCODE selected, and the BIST start request
+            falls at once. A BIST run in progress finishes and its status stays readable.
+=========== ============================================================================================
+
+The texture pipeline has no reset and keeps passing the bus through during
+any reset. ``tex_out`` follows ``tex_in`` two cycles later from power-up on,
+and its bits [574:0] hold their value while the valid bit is 0.
+
+Registers
+=========
+
+The registers sit on APB at the byte offsets below. Reads of an address
+outside the map return 0 with ``apb_pslverr`` = 1, and writes there have no
+effect. Writes to read-only registers are ignored without an error. Bits
+outside a field read 0.
+
+========== ================ ====== ============ ============================================================
+Offset     Name             Access Reset        Meaning
+========== ================ ====== ============ ============================================================
+``0x000``  ``ID``           RO     0x5EB0_0120  [31:16] part 0x5EB0, [15:8] version 1, [7:0] ``NUM_MSHR``
+``0x004``  ``RETIRE_HOLD``  RW     32           [7:0] cycles after a line's last L1 write before it retires
+``0x008``  ``MSHR_LIMIT``   RW     32           [5:0] most MSHRs in use at once
+``0x00C``  ``LATE_WAIT``    RW     4            [3:0] cycles a late store waits before it takes a fill slot
+``0x010``  ``PARK_AGE``     RW     4            [3:0] cycles a park write waits behind wakeups
+``0x014``  ``STATUS``       RO     0            [0] limits transfer busy, [1] snapshot busy
+``0x018``  ``SNAPSHOT``     WO     0            Writing 1 to [0] copies every counter into its snapshot
+``0x100``  counters         RO     0            Ten snapshot values at ``0x100 + 4k``, see below
+========== ================ ====== ============ ============================================================
+
+Writes are clamped and read back as clamped:
+
+============== ============================ ===========================
+Register       Written value                Stored and read back
+============== ============================ ===========================
+RETIRE_HOLD    0 to 15                      16 (the hardware minimum)
+MSHR_LIMIT     0                            1
+MSHR_LIMIT     above ``NUM_MSHR``           ``NUM_MSHR``
+LATE_WAIT      0                            1
+PARK_AGE       0                            1
+============== ============================ ===========================
+
+The minimum of 16 for ``RETIRE_HOLD`` is twice ``LSU_DEPTH``. A limit written
+on APB reaches the core within 16 ``pclk`` cycles, and ``STATUS[0]`` is high
+while a transfer is under way. Lowering ``MSHR_LIMIT`` below the number in
+use frees nothing. It only stops new allocations until enough have retired.
+
+Event counters
+--------------
+
+The counters run on ``clk``, are cleared by ``rst_n``, count by one and wrap
+at 32 bits. A write of 1 to ``SNAPSHOT`` copies all ten at once into snapshot
+registers. ``STATUS[1]`` is high until the copy is complete, and the counter
+addresses then read the snapshot. They read 0 before the first snapshot and
+while a copy is under way.
+
+====== ===== ================================================================
+Offset Index Counts
+====== ===== ================================================================
+0x100  0     Stores accepted
+0x104  1     Loads accepted
+0x108  2     Fills accepted, stray fills included
+0x10C  3     Stray fills dropped
+0x110  4     L2 requests sent
+0x114  5     MSHR allocations
+0x118  6     Load replays, from the lookup or from a pick
+0x11C  7     Parked loads picked (answered with data, or replayed for lack of a buffer entry)
+0x120  8     Late store writes
+0x124  9     Cycles in which a store or load waits for a free MSHR
+====== ===== ================================================================
+
+Example. To read the store count, write 1 to 0x018, read 0x014 until bit 1 is
+0, then read 0x100.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDI and TMS
+are sampled on the rising edge of ``tck`` and TDO changes on the falling
+edge, and TDO is 0 outside Shift-IR and Shift-DR. Test-Logic-Reset selects
+IDCODE, and Capture-IR loads ``0001``. Data registers shift least significant
+bit first.
+
+========== =============== ====== ===============================================================
+IR         Instruction     Length Data register
+========== =============== ====== ===============================================================
+``0001``   IDCODE          32     0x15EB0001 (version 1, part 0x5EB0, manufacturer 0, bit 0 = 1)
+``1000``   MBIST_CTRL      1      Update-DR with 1 raises the BIST start request, with 0 drops it.
+                                  Capture-DR loads the request
+``1001``   MBIST_STATUS    32     Status, below
+``1111``   BYPASS          1      Bypass, captures 0
+others     BYPASS          1      Bypass
+========== =============== ====== ===============================================================
+
+======= ==================================================================
+Bits    MBIST_STATUS
+======= ==================================================================
+[0]     Done
+[1]     Fail
+[10:2]  Failing macros, bit ``2+k`` for macro ``k``
+[11]    Running
+[27:12] Core cycles from the synchronized start request to done
+[28]    Aborted by a core reset
+[31:29] 0
+======= ==================================================================
+
+Bits [10:1] and [28:12] read 0 while Done is 0.
+
+===== =============================================
+Macro Memory
+===== =============================================
+0-3   Staging data SRAMs 0 to 3
+4     Staging mask SRAM
+5-8   Parked-load SRAMs 0 to 3
+===== =============================================
+
+BIST access
+-----------
+
+1. Reset the TAP (five ``tck`` cycles with TMS high, or ``trst_n``), then go
+   to Run-Test/Idle.
+2. Shift ``1000`` into the instruction register (MBIST_CTRL).
+3. Shift 1 into the data register. Update-DR raises the start request.
+4. The core stops taking stores and loads (``lsu_st_ready`` and
+   ``lsu_ld_ready`` fall), keeps taking fills until every MSHR has retired
+   and every pipeline is empty, then runs the test on all nine macros.
+5. Shift ``1001`` into the instruction register (MBIST_STATUS) and capture
+   and shift the status until Done is 1. Pass is Done = 1 and Fail = 0.
+6. The TAP drops the request by itself when it sees Done, and the core then
+   returns to normal operation. The status stays readable until the next start.
+
+The run takes about 1,800 core cycles from the synchronized request to done
+when the block is idle at the start, against a limit of 5,000. That is under
+50 ``tck`` cycles, so one status read after the request normally sees Done.
+Writing MBIST_CTRL = 1 again starts another run. The macro contents are
+undefined afterwards, which is harmless because the block qualifies every
+row it reads with state held in flops.
+
+A reset of either side alone starts nothing. After a ``trst_n`` alone the
+run in progress completes and the core waits for the request to be low
+before it can start again. When ``rst_n`` is asserted during a run, the core
+leaves reset, sees the request still high, runs nothing and reports Done
+with Fail and Aborted set, no failing macro and a cycle count of 0. The TAP
+then drops the request, and a new write of MBIST_CTRL = 1 starts a new run.

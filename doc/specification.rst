@@ -1,0 +1,641 @@
+=============================
+Sebastopol-MSHR specification
+=============================
+
+Sebastopol-MSHR is the sectored L1 miss coalescer of one GPU compute unit.
+It tracks up to 32 missing 128-byte lines as four 32-byte sectors each,
+merges misses to the same line by address match and asks L2 for the missing
+sectors. Stores that miss are written straight into staging memory under
+their byte mask. When a sector comes back from L2 it is merged byte by byte
+with the staged bytes, written into the L1 data array, and used to answer the
+loads that were parked on it. The block is built in ASAP7 for 1.06 GHz at the
+slow corner (SS, 0.63 V, 100 C) as one flat block of about 50,000 cells and
+nine SRAMs.
+
+What the block shows at its ports and registers, with the outcome of every
+collision, is given in the interface document. This document explains how
+the block does it, where it sits on the die, and why the main sizes and
+margins are what they are.
+
+Operation
+=========
+
+Stores and fills each run at one sector per cycle, sustained, which is
+32 bytes at 1.06 GHz or 34 GB/s each. Loads that park and are woken run at
+one every two cycles, because parking and wakeup share the single-port
+memories that hold the parked loads.
+
+Each MSHR holds a line address and the state of its four sectors:
+
+========== ====================================================================
+State      Meaning
+========== ====================================================================
+idle       Nothing outstanding. A miss to it sends a request to L2
+requested  A request is outstanding. Stores are staged and loads park
+closed     The fill has read staging (F1). Stores go to L1 after the fill
+merged     The fill has been merged (F3) and goes to L1. Loads get a replay
+========== ====================================================================
+
+A store to a requested sector writes its bytes into staging. A load to a
+requested or closed sector parks in one of 128 entries. The fill for the
+sector reads staging, merges, writes L1 and wakes the parked loads, which are
+answered from a 4-entry merged-sector buffer through the word-alignment
+network onto the 1,024-bit writeback port. A merged sector returns to idle
+``RETIRE_HOLD`` cycles after its line's last L1 write, and the MSHR frees
+once none of its sectors is requested and nothing in the block still refers
+to it.
+
+``NUM_MSHR`` (32, with 24 to 32 accepted after trial synthesis) is the only
+size parameter. It scales the MSHR file and the MSHR-indexed state. The
+per-cycle datapaths do not depend on it.
+
+Units
+=====
+
+The top module ``sebastopol_mshr`` instantiates the units below, one module
+per file.
+
+======================= ==========================================================================
+Unit                    Contents
+======================= ==========================================================================
+``mshr_file``           ``NUM_MSHR`` entries (line, sector states, staged flags, hold counter),
+                        two lookups per cycle, one allocation per cycle, the retire candidate
+``store_path``          Port register and skid (S0), lookup (S1), staging write or late hand-off (S2)
+``load_path``           Port register and skid (L0), lookup (L1), park or replay (L2)
+``miss_request``        One pending bit per (MSHR, sector), round-robin picker, ``l2_req_*`` register
+``fill_merge``          F0 to F3, byte merge with store forwarding, merged-sector buffer
+``park_table``          128 entries in flops (valid, ready, MSHR, sector, buffer reference), free
+                        list, wakeup compare, 128-way round-robin picker, parked-load port
+``writeback_align``     Lane byte rotator, extension, ``lsu_wb_*`` register
+``l1_write_arb``        Merged fills first, two-entry late-store queue, ``l1_wr_*`` register
+``tex_pipe``            The two pass-through stages of the texture bus
+``apb_regs``            Limit registers (pclk), counters and snapshot, the crossings
+``jtag_tap``            IEEE 1149.1 TAP (tck)
+``mbist_ctrl``          March engine (clk)
+SRAM wrappers           ``sram_1r1w_128x64`` and ``sram_1rw_128x64`` with the BIST collar
+Small cells             ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``cdc_handshake``,
+                        ``event_counters``, ``round_robin_arbiter``, ``first_one``
+======================= ==========================================================================
+
+Pipelines
+=========
+
+Store
+-----
+
+* S0 is the port register with a one-entry skid, so ``lsu_st_ready`` comes
+  from a flop and falls only when the skid is full.
+* S1 compares the line against every MSHR and against the allocation made in
+  the same cycle.
+* S2 reads the sector's state and acts: it allocates or joins an MSHR,
+  requests an idle sector and writes staging, or hands a late store to
+  ``l1_write_arb``.
+
+The four staging data SRAMs are written under a 64-bit bit mask made from the
+store's byte mask, SRAM ``k`` taking bytes ``8k`` to ``8k+7`` of the sector.
+The mask SRAM row holds the valid and dirty byte masks of the sector. The
+first store to a sector after it is requested writes the whole mask row,
+which clears what an earlier use of the row left behind. Later stores write
+only their own mask bits. We therefore never read the mask row before a write
+and never need a clear cycle. The row is believed only where the sector's
+staged flag (a flop in ``mshr_file``) is set.
+
+A store whose sector is closed or merged when it reaches S2 becomes a late
+store. It goes into the two-entry late-store queue and is written with its
+own mask as byte enable and dirty mask, always after the fill's write of that
+sector. S2 stalls while the queue is full.
+
+A store in S2 that needs a new MSHR and finds none waits there. If the load
+path allocates the same line while it waits, the store joins that MSHR in
+the same cycle. S1 also compares with the allocation of the cycle, so a store
+and a load that miss on the same new line together share one MSHR.
+
+Load
+----
+
+* L0 is the port register with a one-entry skid.
+* L1 compares the line against every MSHR and the allocation of the cycle.
+* L2 is a holding register. It reads the sector's state in every cycle it
+  waits, allocates or joins an MSHR, requests an idle sector and parks, or
+  sends a replay when the sector is merged.
+
+A park writes the parked record into the four parked-load SRAMs at a free
+entry's index. It needs the SRAM port, which wakeup reads take first, and a
+park that has lost the port ``PARK_AGE`` cycles in a row stops the picker for
+one cycle. A replay needs the writeback register, which woken loads take
+first. While L2 waits, L0 and L1 stall behind it and ``lsu_ld_ready`` falls
+once the skid is full.
+
+Because L2 rereads the state, a load whose sector becomes merged while it
+waits is replayed rather than parked. A load that parks in the update cycle
+itself is set ready at once (the bypass into its ready flop), so no load can
+park just after its wakeup and wait forever.
+
+Fill
+----
+
+* F0 holds the fill in the port register.
+* F1 checks that the sector is requested, closes it, and reads row
+  {MSHR, sector} of the five staging SRAMs through the collars. A store
+  staged in this cycle to the same row is captured for forwarding.
+* F2 merges byte by byte: a forwarded store first, then the staged bytes
+  under the valid mask, then the fill. The fill also takes a merged-sector
+  buffer entry here when its MSHR has a parked load and an entry is free.
+* F3 holds the merged sector, sets the sector to merged, wakes the parked
+  loads and writes the buffer entry.
+* F4 is the ``l1_wr_*`` register at the east edge.
+
+A fill accepted at edge n leaves on ``l1_wr_*`` in cycle n+4, against a limit
+of 5. Fills never wait for wakeups or for the merged-sector buffer, so
+``l2_fill_ready`` depends on neither. Loads woken by a fill without a buffer
+entry are answered with replays. A fill for a sector that is not requested is
+accepted, dropped and counted.
+
+Forwarding covers the one cycle in which a staging write and the fill's read
+meet. Take a fill accepted at edge 10. It reads staging in cycle 11 and the
+sector is closed from edge 12. A store whose S2 is in cycle 11 still sees the
+sector requested and writes staging at edge 12, the same edge that samples
+the read address, so the register file returns the old row and the merge
+takes the store's bytes from the forwarding register. A store whose S2 is in
+cycle 12 sees the sector closed and becomes a late store.
+
+Wakeup and pick
+---------------
+
+In the update cycle (F3) all 128 parked entries compare their (MSHR, sector)
+with the update and set their ready flops and buffer references. In the next
+cycle the round-robin picker works from the ready flops alone. It grants one
+entry, frees it and registers its index, and that loop of ready, grant and
+clear is the only one-cycle loop of the block. The index then reads the four
+parked-load SRAMs, and ``writeback_align`` rotates each lane's bytes out of
+the merged-sector buffer, extends them and registers them for ``lsu_wb_*``.
+A load woken by a fill accepted at edge n leaves in cycle n+7 at the
+earliest.
+
+Splitting compare and pick over two cycles costs one cycle of load latency
+and keeps each half well inside the cycle (see Budgets). A buffer entry is
+free again once no ready entry refers to it.
+
+Retire
+------
+
+Each MSHR has a hold counter, loaded with ``RETIRE_HOLD`` at allocation, at
+every L1 write of its line, and in every cycle a late store to it waits in
+the queue. An entry whose counter has run out and which has no parked load is
+eligible. One eligible entry per cycle is chosen in round-robin order, and
+in the next cycle its line is compared with every accepted request still in
+the block (skid, S0, S1 and S2 of stores, skid, L0, L1 and L2 of loads).
+When none matches, the entry retires if no sector is requested or closed, and
+otherwise returns its merged sectors to idle.
+
+These rules exist because the LSU looked the miss up in L1 some cycles before
+it reached us. A miss presented within ``LSU_DEPTH`` = 8 cycles of its lookup
+still finds its MSHR, because ``RETIRE_HOLD`` is at least 16, and so never
+refetches a sector that L1 already holds dirty. A miss that waits inside the
+block keeps the MSHR through the compare.
+
+Retries of a load that L1 has lost can keep matching a line and block it. An
+entry found blocked eight times therefore drops both LSU readys until it has
+acted. The requests in the block then drain, and the next miss finds the
+sector idle and requests it again.
+
+L1 write
+--------
+
+``l1_write_arb`` gives the port to merged fills first, and late stores take
+cycles without a fill in F3. When the oldest late store has waited
+``LATE_WAIT`` cycles, ``l2_fill_ready`` drops for one cycle, and the bubble
+reaches F3 four cycles later, where the late store takes it. A new request is
+made only after that slot has passed. The head of the queue therefore waits
+at most about ``LATE_WAIT`` + 5 cycles, while fills lose at most one cycle in
+``LATE_WAIT`` + 5 under sustained late stores.
+
+Memories
+========
+
+Nine SRAMs sit behind two wrappers. Each wrapper has the collar multiplexer
+on its inputs and a pipeline register for the BIST's signals beside the
+macro. The functional path goes straight through the multiplexer to the
+macro pins.
+
+=============== ================================== ===== ============== ===============================
+Group           Macro                              Count Row            Contents
+=============== ================================== ===== ============== ===============================
+Staging data    ``fakeregfile_128x64`` (1R1W,      4     {MSHR, sector} SRAM ``k``: bytes ``8k`` to
+                bit mask, 8.36 x 33.6 um)                               ``8k+7`` of the sector
+Staging masks   ``fakeregfile_128x64``             1     {MSHR, sector} valid [31:0], dirty [63:32]
+Parked loads    ``fakeram7_128x64`` (1RW,          4     parked index   Lane group ``k`` (lanes ``8k``
+                16.72 x 21.6 um)                                        to ``8k+7``), table below
+=============== ================================== ===== ============== ===============================
+
+A parked record is 227 bits (lane valid 32, offsets 160, size 2, signed 1,
+tag 32), spread so that each SRAM holds the lanes it serves:
+
+=========== ===================================================
+Bits        Parked-load SRAM ``k``
+=========== ===================================================
+[7:0]       lane valid of lanes ``8k`` to ``8k+7``
+[47:8]      byte offsets of those lanes, 5 bits each
+[55:48]     tag bits ``[8k+7:8k]``
+[57:56]     size
+[58]        signed
+[63:59]     0
+=========== ===================================================
+
+Size and sign are kept in every word, so each lane group decodes its own
+lanes from its own SRAM.
+
+The MSHR index and sector of each parked entry stay in flops, because the
+wakeup compares all 128 at once.
+
+Both macros have every signal pin on the left edge on M4, obstructions on
+M1 to M4 and power pins on M4. The kit gives them only at the typical
+corner with an access time of 218 ps from the clock and 50 ps of setup. We
+take the access as 240 ps at the slow corner (10% added), and every figure
+below that rests on it is an estimate. The simulation models are the
+project's own, because the kit's models are stubs or combine writes wrongly.
+
+Clocks, resets and modes
+========================
+
+============ =============================== ===========================================
+Clock        Period                          Domain
+============ =============================== ===========================================
+``clk``      0.943 ns, 10 ns in shift        everything but APB and TAP
+``pclk``     10 ns                           ``apb_regs`` register side
+``tck``      40 ns, 10 ns in shift           ``jtag_tap``
+============ =============================== ===========================================
+
+The three clocks are asynchronous in every mode but shift, where one tester
+clock drives all three. Setup uncertainty is 28 ps and hold uncertainty
+10 ps in every mode, and hold is also met at the fast corner. Signals cross
+between domains only through ``sync_2ff`` and the four-phase
+``cdc_handshake`` with held data, for the limits (pclk to clk), the counter
+snapshot (pclk to clk and back) and the BIST start and status (tck to clk and
+back).
+
+Wide registers that load only now and then are clock-gated: stage 2 of the
+texture bus, the F2 and F3 registers of the fill, the four buffer entries,
+the ``l1_wr_*`` register and the four lane groups of ``lsu_wb_data``. Every
+gate takes its enable from flops, never from a port, so the enable has a
+full cycle. Stage 2 of the texture bus, for example, is gated by stage 1's
+copy of the valid bit. The gates are ASAP7 ``ICGx1`` cells behind
+``clock_gate`` and take ``scan_en`` on their test enable.
+
+The resets ``rst_n``, ``presetn`` and ``trst_n`` are active low, asserted
+asynchronously and released through a two-flop ``reset_sync`` in their own
+domain. Every other flop uses a synchronous reset where it needs one and none
+where it holds data, because ASAP7 has no scan flop with an asynchronous
+reset. The TAP state and instruction registers and the BIST start request
+keep an asynchronous ``trst_n`` so the TAP works without ``clk``, and they
+stay out of the scan chains together with the reset synchronizers. In
+``test_mode`` each synchronizer passes its reset port straight through, so
+the tester controls it.
+
+Every ready and every outgoing valid is gated by its domain's synchronized
+reset, which falls at once on assertion. ``rst_n`` must be asserted only
+together with the resets of the LSU and L2 ports that face the block,
+because both sides forget outstanding requests. The interface document
+lists what each reset alone does.
+
+============ ============= =========== =================================== ========================================
+Mode         ``test_mode`` ``scan_en`` Clocks                              Timed
+============ ============= =========== =================================== ========================================
+``func``     0             0           clk, pclk, tck                      Everything
+``shift``    1             1           All three at 10 ns, one phase       Chains and lockup latches
+``capture``  1             0           clk at speed                        Flop to flop through the functional logic
+``bist``     0             0           clk at speed, BIST select held      Engine and collars to the macros
+``tap``      0             0           tck at 40 ns, clk at speed          TAP ports and the TAP to BIST crossing
+============ ============= =========== =================================== ========================================
+
+Test
+====
+
+Scan
+----
+
+Every flop but those named above is a scan flop. The chains are stitched
+after global placement, by the project's own script on the database,
+because the stock scan replacement fails on ASAP7. There are 16 chains of
+about 870 flops each (the estimate below), ordered by placement, with
+lengths within 1% of one another. A lockup latch (``DLLx1``) sits wherever a
+chain passes from one clock domain to another. ASAP7's ``SDFH`` scan flop has
+only an inverted output, so the chains invert at every stage, and the shift
+test expects that.
+
+Memory BIST
+-----------
+
+``mbist_ctrl`` runs March C- on all nine macros at once, followed by a mask
+element on the five register files. The engine drives one address and data
+to all nine wrappers and compares each macro's read data on its own, so a
+failing macro sets its own bit in the map.
+
+======= ================================================ ================ ======
+Element Operations                                       Macros           Cycles
+======= ================================================ ================ ======
+M0      up (w0)                                          all nine         128
+M1      up (r0, w1)                                      all nine         256
+M2      up (r1, w0)                                      all nine         256
+M3      down (r0, w1)                                    all nine         256
+M4      down (r1, w0)                                    all nine         256
+M5      up (r0)                                          all nine         128
+M6      up (w1 under 0101..., r 0101..., w 1010...       five 1R1W        512
+        under 1010..., r all ones)
+======= ================================================ ================ ======
+
+The mask element writes through each half of the bit mask in turn and reads
+back after each, so a write enable stuck on or off in any bit of any of the
+five masked macros fails. This matters most for the four staging data SRAMs,
+whose byte masks carry every partial store.
+
+On a start request the block holds ``lsu_st_ready`` and ``lsu_ld_ready`` low,
+keeps taking fills until every MSHR has retired and every pipeline is empty,
+then the engine takes the collars and ``l2_fill_ready`` stays low. The run
+takes 1,792 operation cycles plus a few to start, flush the read pipeline
+and report. The macro contents are
+undefined afterwards. That is harmless because the staged flags and the
+parked-entry valid bits live in flops and qualify every row that is read.
+
+The start request is a four-phase handshake, held high by the TAP (a flop
+with asynchronous ``trst_n``) until the core's acknowledge comes back. The
+core leaves reset waiting for the request to be low, so a reset of either
+side alone never starts a run. When the core leaves reset and finds the
+request still high, it runs nothing and reports the run as aborted (done,
+fail and aborted set, an empty macro map and a cycle count of 0), which lets
+the TAP drop the request and complete the handshake.
+
+TAP
+---
+
+The TAP has a 4-bit instruction register with IDCODE, BYPASS, MBIST_CTRL
+and MBIST_STATUS. Their codes and fields are in the interface document,
+section TAP.
+
+Floorplan
+=========
+
+The core is a rectangle of 1.6:1 with the long edges north and south, sized
+from the scan netlist's cell area and the nine macros at 46% utilization.
+The utilization is low because the 576-bit pass-through bus is wire-bound.
+At the estimate of about 7,500 um\ :sup:`2` of cells and 2,849 um\ :sup:`2` of
+macros (5 x 280.9 plus 4 x 361.2) the core is about 22,500 um\ :sup:`2`, or
+190 x 119 um. The first synthesis sets the real figure.
+
+::
+
+   north: lsu_wb lanes 0..31 west to east (M5), lsu_st and lsu_ld over the middle half (M7)
+   +----------------------------------------------------------------------+
+   | align 0-7    | align 8-15     | align 16-23    | align 24-31   |  wb registers
+   |  [PL0]       |  [PL1]         |  [PL2]         |  [PL3]        |  parked-load SRAMs
+   | APB, counters|  park_table, picker, merged-sector buffer, st/ld regs   | tex
+   | TAP, BIST    |  mshr_file (CAM), miss_request                  | stage 1
+   | tex stage 2  |  fill regs, fill_merge  [SD0][SD1][SD2][SD3][SM] | l1_wr regs
+   +----------------------------------------------------------------------+
+   south: l2_req (west half), l2_fill under the staging bank
+   east: tex_in (upper half), l1_wr (lower half)    west: tex_out, APB, TAP, test
+
+The macros are placed by the data flow. Each parked-load SRAM sits above the
+eight lanes whose offsets it holds, so the lane selects stay local and only
+the 256-bit merged sector is broadcast along the north band. The staging
+bank stands on the south side in pairs that face each other across shared
+pin channels, with the fill byte groups under their own SRAM and the
+``l2_fill`` pins below them. The ``l1_wr`` registers sit at the east end of
+the merge datapath, next to their pins.
+
+The pass-through bus runs east to west on the horizontal layers (M4, M6)
+with stage 1 at the east edge and stage 2 at the west edge, while the merge
+to wakeup bus runs north on the vertical layers (M5, M7). The two cross at
+right angles and do not compete for tracks.
+
+Pins
+----
+
+Pins on the north and south edges use the vertical layers, and pins on the
+east and west edges the horizontal ones. Each pin takes two tracks.
+
+========== ======= ======================================== ===== ========================= =====
+Edge       Layer   Ports                                    Pins  Span and pitch            Slots
+========== ======= ======================================== ===== ========================= =====
+North      M5      ``lsu_wb_*``                             1,090 190 um, 48 nm             1,979
+North      M7      ``lsu_st_*``, ``lsu_ld_*``               607   middle 95 um, 64 nm       742
+South      M5      ``l2_req_*``, ``l2_fill_*``              315   190 um, 48 nm             1,979
+East       M4, M6  ``tex_in``                               576   upper 59.5 um             1,085
+East       M4, M6  ``l1_wr_*``                              365   lower 52 um               948
+West       M4, M6  ``tex_out``                              576   lower 52 um               948
+West       M4, M6  clocks, resets, TAP, APB, test           124   upper 57 um               1,040
+========== ======= ======================================== ===== ========================= =====
+
+East and west pins alternate between M4 (48 nm pitch) and M6 (64 nm pitch).
+The load pins run west to east in lane groups like the parked-load SRAMs
+above them, the store pins in byte groups like the staging SRAMs, and each
+``l2_fill_data`` byte group sits under the staging SRAM that stores it.
+
+The north edge carries about 1,700 pins, which is why the writeback lanes
+spread over the whole edge on M5 and the store and load ports use M7 over
+the middle half.
+
+Power grid
+==========
+
+Signals route on M1 to M7, and M8 and M9 carry the main power straps. The
+grid is built up from the rows:
+
+========= ============================================================ ============
+Layer     Straps                                                       Pitch
+========= ============================================================ ============
+M1, M2    Row rails, 18 nm                                             0.54 um
+M5        VDD and VSS pairs, 0.12 um, also meeting the SRAMs' M4 bars  5.4 um
+M6        VDD and VSS pairs, 0.288 um                                  5.4 um
+M7        VDD and VSS pairs, 0.544 um                                  10.8 um
+M8, M9    VDD and VSS pairs, 1.6 um, aligned with the bump grid        10 um
+========= ============================================================ ============
+
+The straps on M5 to M7 take about 6%, 12% and 15% of those layers' tracks,
+and they shorten the path from the M8 and M9 straps down to the rails. The SRAMs take power on
+their M4 bars from the M5 straps that cross them.
+
+The bumps are taken as a 50 um array over the block with VDD and VSS
+alternating in a checkerboard, so each rail's nearest bump is about 71 um
+away. The die origin is placed on that grid, and the M8 and M9 pairs run at a
+fifth of the bump pitch, so every 16 um bump pad lies over straps of its own
+net. The macros are placed so that a VDD and a VSS bump sit over the staging
+bank and over the parked-load row, the two hottest areas. Each bump is given
+to sign-off as source points spread across its pad on the M9 straps. The
+drop is measured from the first grid on, and the grid is reworked if it
+exceeds 2.4% (see Budgets).
+
+Budgets
+=======
+
+Logic time per cycle
+--------------------
+
+Every flop is a scan flop, so we take ``SDFHx1`` from the slow-corner
+Liberty: 97 to 99 ps from clock to output at 20 ps of clock slew and 2.9 fF,
+and 36 ps of setup for a rising D at 20 ps slews. With the 943 ps period,
+28 ps of uncertainty and a 5% late derate on the data path, the logic time
+between two flops is
+
+  (943 - 28 - 36) / 1.05 - 100 = 737 ps.
+
+The plan's first figure of about 750 ps assumed 20 ps of setup, which is the
+non-scan ``DFFHQNx1``.
+
+Port figures
+------------
+
+The budgets are input or output delays at the pins. What is left inside the
+block is counted from the mean clock arrival, with 30 ps of spread among the
+port registers:
+
+* input: (943 - 28 - 30 - budget - 36) / 1.05
+* output: (943 - 28 - 30 - budget) / 1.05 - 100
+
+============================== ======= ======= ==========================================
+Port                           Budget  Inside  Note
+============================== ======= ======= ==========================================
+``lsu_st_*``, ``lsu_ld_*`` in  380 ps  447 ps
+``lsu_*`` out                  380 ps  381 ps
+``l2_fill_*`` in               510 ps  323 ps
+``l2_fill_ready`` out          510 ps  257 ps  Tightest, so its flop sits at the south edge
+``l2_req_*`` out               470 ps  295 ps
+``l2_req_ready`` in            470 ps  361 ps
+``l1_wr_*`` out                330 ps  429 ps
+``tex_in``                     425 ps  404 ps
+``tex_out``                    425 ps  338 ps
+APB in                         4 ns    5.6 ns
+APB out                        4 ns    5.6 ns
+TAP in                         16 ns   22.8 ns
+``tap_tdo``                    16 ns   3.7 ns  Launched on the falling edge of ``tck``
+============================== ======= ======= ==========================================
+
+Every port has a register next to its pins, and no clock gate takes its
+enable from a port, so each figure covers only the wire from pin to
+register and the register itself.
+
+Datapath cycles
+---------------
+
+========================== ==================================================== ===========
+Path                       Content                                              Estimate
+========================== ==================================================== ===========
+F1, staging read address   F0 register, row select, collar multiplexer, 50 ps   about 300 ps
+                           macro setup
+F2, merge                  240 ps access, collar, byte merge and forwarding     about 540 ps
+                           multiplexers, wire across the staging bank
+F3, wakeup compare         7-bit broadcast to 128 comparators, set ready flops  about 450 ps
+F3+1, pick                 ready, 128-way round-robin grant, clear and index    about 600 ps
+F3+3, alignment            240 ps access, buffer select, five-stage byte        about 550 ps
+                           rotator, extension, wire to the north register
+========================== ==================================================== ===========
+
+All fit in 737 ps. The SRAM figures rest on the typical-only view and are
+estimates. Doing the compare and the pick in one cycle, as first planned,
+would take about 1,030 ps, which is why they are split.
+
+Fill latency
+------------
+
+A fill is accepted at edge n, is in F1 in cycle n+1 and leaves on
+``l1_wr_*`` in cycle n+4. The limit is 5 cycles, so one cycle is left for
+the BIST collars or a repair of the SRAM read path.
+
+BIST cycles
+-----------
+
+March C- is 10 operations per word, 1,280 cycles for 128 words, and the mask
+element adds 4 per word, 512 cycles. With the start, the drain of an idle
+block and the four-cycle flush of the read pipeline, a run takes about 1,800
+cycles from the synchronized request, against the limit of 5,000 on the
+routed netlist. The bench figure
+``bist_cycles`` is the measurement.
+
+Power
+-----
+
+============================== ======================================================= ===========
+Part                           Basis                                                   Estimate
+============================== ======================================================= ===========
+SRAMs                          9 x 3.5 mW, as required                                 31.5 mW
+Clock to flops                 about 14,000 flops x 0.8 fJ per cycle x 1.06 GHz        12 mW
+Clock tree                     buffers and wire, about half of the above               6 mW
+Data                           256-bit store, fill and merge paths, 1,024-bit          10 to 16 mW
+                               writeback and the texture bus at full rate
+Total                                                                                  60 to 66 mW
+============================== ======================================================= ===========
+
+On 0.0226 mm\ :sup:`2` that is about 2.7 to 2.9 W/mm\ :sup:`2`, with the
+staging bank hotter than the average. The workload run gives the activity
+for the measured figure.
+
+IR drop
+-------
+
+The requirement is 3% per rail at 1.25 times the power of full-rate stores
+and fills with wakeups. Static drop scales with current, so at the workload's
+own power the limit is 3% / 1.25 = 2.4%, and that is the figure sign-off
+holds. At 0.63 V and about 66 mW the current is about 105 mA per rail and
+2.4% is 15 mV. The block is one level with no parent grid counted here. When
+it is placed under a compute unit, the integrator's share of the drop adds
+to ours, and the limit is then shared out between the levels.
+
+Cell estimate
+-------------
+
+============================================ ============ ============
+Part                                         Flops        Other cells
+============================================ ============ ============
+MSHR file and lookups (2 x 32 x 41 bits)     2,000        3,600
+Store and load pipelines                     2,400        2,500
+Fill merge, forwarding, merged-sector buffer 2,800        2,000
+Parked table, wakeup compare and picker      1,400        3,000
+Writeback alignment and register             1,100        10,000
+L1 write port and miss request               900          1,500
+Texture bus                                  1,150        0
+APB, counters, TAP, BIST, SRAM wrapper regs  2,200        2,500
+Clock tree, hold fixing and buffering                     4,000
+Total                                        about 14,000 about 29,000
+============================================ ============ ============
+
+That is about 43,000 cells at ``NUM_MSHR`` = 32, below the planned 50,000,
+with the alignment network the largest single part at about a fifth. The
+first synthesis replaces this table.
+
+Reference model
+===============
+
+The transaction-level model in ``model/reference.py`` gives the bench its
+expected results. It follows one event at a time in the order the events
+take effect inside the block: stores stage or go late, fills merge and
+write L1, parked loads are answered or replayed, and lines retire after the
+hold. It also checks the rules on L1 from the interface document, for example
+that no late store reaches a sector that L1 does not hold. Cycle timing, the
+skids and the shared parked-load port are left to the bench.
+
+Protocol models
+===============
+
+The ordering of stores, fills, loads and retirement is the main job of the
+block, so it is model-checked in Murphi, and ``make model`` runs the models
+outside CI.
+
+The message model follows every request from the LSU's tag lookup to its
+completion at the smallest size where requests collide: two MSHRs, two lines
+of two sectors, two parked entries, one merged-sector buffer entry, three
+fills in flight, three operations from the LSU and one core reset. It holds
+L1 and L2 contents as small values, so it can check data as well as order.
+Its properties are that no line has two MSHRs, that the memory image (L1
+over L2) holds every finished store, and that every request completes. Each
+design rule that a review case called for (closing the sector at the staging
+read, holding the MSHR for matched and waiting requests, comparing sector
+updates in the load pipeline, reset with the port partners, the hold above
+the LSU's depth, comparing again while waiting to allocate, returning merged
+sectors to idle after the hold, L1 keeping a line for the hold, and
+``lsu_st_idle``) is a constant in the model that can be switched off to show
+the failing case.
+
+The pipeline model, cycle by cycle with the plan's stalls and bypasses, is
+not written yet. The results of both models, what their writer had to decide
+and what they leave out will be recorded in the document on the protocol
+models.
