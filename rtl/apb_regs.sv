@@ -26,9 +26,10 @@ module apb_regs #(
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5EB0_0100 | 32'(NUM_MSHR);
-  localparam logic [7:0] RETIRE_HOLD_MIN = 8'd16;
+  // The hold must cover the longest late-store wait (LATE_WAIT of 15 and 6 cycles of pipeline).
+  localparam logic [7:0] RETIRE_HOLD_MIN = 8'd32;
   localparam logic [5:0] MSHR_MAX = 6'(NUM_MSHR);
-  localparam logic [21:0] LIMITS_RESET = {8'd32, MSHR_MAX, 4'd4, 4'd4};
+  localparam logic [21:0] LIMITS_RESET = {8'd64, MSHR_MAX, 4'd4, 4'd4};
 
   // word offsets
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -77,7 +78,6 @@ module apb_regs #(
   assign write = psel && penable && pwrite && presetn_sync;
 
   assign pready = presetn_sync;
-  assign pslverr = psel && penable && !mapped;
 
   // clamped write values
   assign retire_hold_next = (pwdata[7:0] < RETIRE_HOLD_MIN) ? RETIRE_HOLD_MIN : pwdata[7:0];
@@ -208,13 +208,19 @@ module apb_regs #(
     end
   end
 
-  // Read data is registered in every cycle of a transfer but its last, so it is
-  // ready when pready rises, also for a transfer begun while presetn was asserted.
+  // Read data and the error are registered in every cycle of a transfer but its
+  // last, so they are ready when pready rises, also for a transfer begun while
+  // presetn was asserted. The error is cleared after the last cycle, so it is
+  // high only in the access phase of an unmapped transfer.
   always_ff @(posedge pclk) begin
     if (psel && !(penable && pready)) begin
       prdata <= read_value;
-    end else if (!presetn_sync) begin
-      prdata <= 32'd0;
+      pslverr <= !mapped;
+    end else begin
+      if (!presetn_sync) begin
+        prdata <= 32'd0;
+      end
+      pslverr <= 1'b0;
     end
   end
 

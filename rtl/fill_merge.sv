@@ -28,7 +28,7 @@ module fill_merge #(
   input  logic                   check_requested,
   input  logic                   check_staged,
   input  logic [40:0]            check_line,
-  output logic                   close_valid,
+  output logic                   check_valid,
 
   // staging SRAM read
   output logic                   staging_read_enable,
@@ -36,9 +36,9 @@ module fill_merge #(
   input  logic [255:0]           staging_read_data,
   input  logic [63:0]            mask_read_data,
 
-  // store staged this cycle
-  input  logic                   stage_valid,
-  input  logic [6:0]             stage_row,
+  // store in S2 and its data
+  input  logic                   store_hit_valid,
+  input  logic [6:0]             store_hit_row,
   input  logic [255:0]           stage_data,
   input  logic [31:0]            stage_mask,
 
@@ -96,11 +96,11 @@ module fill_merge #(
   assign check_id = port_id;
   assign check_sector = port_sector;
   assign good = port_valid & check_requested;
-  assign close_valid = good;
+  assign check_valid = port_valid;
   assign stray_event = port_valid & ~check_requested;
   assign staging_read_enable = port_valid;
   assign staging_read_address = {port_id, port_sector};
-  assign forward = stage_valid & (stage_row == {port_id, port_sector});
+  assign forward = store_hit_valid & (store_hit_row == {port_id, port_sector});
 
   logic                   read_valid;
   logic [INDEX_WIDTH-1:0] read_id;

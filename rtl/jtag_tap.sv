@@ -3,7 +3,9 @@
 // asynchronously by trst_n, so the TAP works without a running clk. The start
 // request is a four-phase handshake with mbist_ctrl. It stays high until the
 // synchronized acknowledge comes back, and the status word is read only while the
-// synchronized done is high, which keeps its multi-bit fields still.
+// synchronized done is high, which keeps its multi-bit fields still. The engine
+// reports an aborted run as a fail with an empty macro map, and we show it as
+// its own status bit.
 module jtag_tap (
   input  logic        tck,
   input  logic        trst_n,
@@ -145,6 +147,7 @@ module jtag_tap (
       status_word[1] = bist_fail;
       status_word[10:2] = bist_fail_map;
       status_word[27:12] = bist_cycles;
+      status_word[28] = bist_fail && (bist_fail_map == 9'd0);
     end
   end
 

@@ -1,7 +1,7 @@
-// Load pipeline. Loads are taken into a port register with a one-entry skid (L0), compare their
-// line with the MSHR file (L1), and wait in the L2 holding register until they can act: allocate
-// or join an MSHR, request an idle sector, and park, or take the writeback port for a replay when
-// the sector is already merged. L2 reads the sector state every cycle it waits, so a load whose
+// Load pipeline. A load is taken into the port register (with a one-entry skid behind it),
+// compares its line with the MSHR file from there (L1), and waits in the L2 holding register until
+// it can act: allocate or join an MSHR, request an idle sector, and park, or take the writeback
+// port for a replay when the sector is already merged. L2 reads the sector state every cycle it waits, so a load whose
 // fill merges while it waits is replayed rather than parked.
 //
 // Parked record, one 64-bit word per SRAM k (lanes 8k to 8k+7): [7:0] lane valid, [47:8] the
@@ -30,18 +30,21 @@ module load_path #(
   output logic [40:0]            lookup_line,
   input  logic                   lookup_hit,
   input  logic [INDEX_WIDTH-1:0] lookup_index,
+  input  logic [NUM_MSHR-1:0]    lookup_select,
 
   // L2 and the MSHR file
   output logic                   wait_valid,
   output logic                   wait_hit,
   output logic [40:0]            wait_line,
   output logic [INDEX_WIDTH-1:0] wait_index,
+  output logic [NUM_MSHR-1:0]    wait_select,
   output logic [1:0]             wait_sector,
   input  logic                   sector_idle,
   input  logic                   sector_merged,
   input  logic                   alloc,
   input  logic                   join_alloc,
   input  logic [INDEX_WIDTH-1:0] alloc_index,
+  input  logic [NUM_MSHR-1:0]    alloc_select,
   output logic                   request_valid,
   output logic [INDEX_WIDTH-1:0] request_index,
 
@@ -55,8 +58,8 @@ module load_path #(
   output logic [31:0]            replay_tag,
   input  logic                   replay_slot_free,
 
-  output logic [3:0]             inflight_valid,
-  output logic [4*41-1:0]        inflight_line,
+  output logic [2:0]             inflight_valid,
+  output logic [3*41-1:0]        inflight_line,
 
   output logic                   idle,
   output logic                   accept_event
@@ -75,20 +78,18 @@ module load_path #(
   load_t port_in;
   load_t head;
   load_t skid;
-  load_t l1;
   load_t l2;
 
   logic ready_q;
   logic head_valid;
   logic skid_valid;
-  logic l1_valid;
   logic l2_valid;
   logic l2_hit;
   logic [INDEX_WIDTH-1:0] l2_index;
+  logic [NUM_MSHR-1:0]    l2_select;
 
   logic accept;
   logic head_open;
-  logic l1_open;
   logic l2_open;
   logic l2_done;
   logic skid_valid_next;
@@ -100,8 +101,7 @@ module load_path #(
 
   // stage movement
   assign l2_open = ~l2_valid | l2_done;
-  assign l1_open = ~l1_valid | l2_open;
-  assign head_open = ~head_valid | l1_open;
+  assign head_open = ~head_valid | l2_open;
   assign skid_valid_next = (skid_valid & ~head_open) | (accept & ~head_open);
 
   always_ff @(posedge clk) begin
@@ -109,18 +109,16 @@ module load_path #(
       ready_q <= 1'b0;
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      l1_valid <= 1'b0;
       l2_valid <= 1'b0;
     end else begin
       ready_q <= ~skid_valid_next & ~hold;
-      head_valid <= (head_valid & ~l1_open) | (head_open & (skid_valid | accept));
+      head_valid <= (head_valid & ~head_open) | (head_open & (skid_valid | accept));
       skid_valid <= skid_valid_next;
-      l1_valid <= (l1_valid & ~l2_open) | (head_valid & l1_open);
-      l2_valid <= (l2_valid & ~l2_done) | (l1_valid & l2_open);
+      l2_valid <= (l2_valid & ~l2_done) | (head_valid & l2_open);
     end
   end
 
-  // L0 port register and skid
+  // port register, skid and L2
   always_ff @(posedge clk) begin
     if (head_open) begin
       head <= skid_valid ? skid : port_in;
@@ -128,24 +126,23 @@ module load_path #(
     if (!skid_valid) begin
       skid <= port_in;
     end
-    if (l1_open) begin
-      l1 <= head;
-    end
     if (l2_open) begin
-      l2 <= l1;
+      l2 <= head;
     end
   end
 
-  // L1 lookup, registered into L2, and an allocation made or joined by L2
-  assign lookup_line = l1.line;
+  // L1 lookup from the port register, registered into L2, and an allocation made or joined by L2
+  assign lookup_line = head.line;
 
   always_ff @(posedge clk) begin
     if (l2_open) begin
       l2_hit <= lookup_hit;
       l2_index <= lookup_index;
+      l2_select <= lookup_select;
     end else if (alloc || join_alloc) begin
       l2_hit <= 1'b1;
       l2_index <= alloc_index;
+      l2_select <= alloc_select;
     end
   end
 
@@ -153,6 +150,7 @@ module load_path #(
   assign wait_hit = l2_hit;
   assign wait_line = l2.line;
   assign wait_index = l2_index;
+  assign wait_select = l2_select;
   assign wait_sector = l2.sector;
 
   // L2 action
@@ -169,9 +167,9 @@ module load_path #(
     assign park_record[64*k +: 64] = {5'd0, l2.sign, l2.size, l2.tag[8*k +: 8], l2.offset[40*k +: 40], l2.lane_valid[8*k +: 8]};
   end
 
-  assign inflight_valid = {l2_valid, l1_valid, skid_valid, head_valid};
-  assign inflight_line = {l2.line, l1.line, skid.line, head.line};
+  assign inflight_valid = {l2_valid, skid_valid, head_valid};
+  assign inflight_line = {l2.line, skid.line, head.line};
 
-  assign idle = ~head_valid & ~skid_valid & ~l1_valid & ~l2_valid;
+  assign idle = ~head_valid & ~skid_valid & ~l2_valid;
 
 endmodule

@@ -4,7 +4,9 @@
 // on all of them at once, followed by one element that checks the bit masks of
 // the five register files. Results are latched when we finish, and the
 // acknowledge is held until the request falls. After a reset we wait to see the
-// request low, so a request left high from before never starts a run.
+// request low, so a request left high from before never starts a run. Such a
+// request is answered at once as an aborted run (fail with an empty macro map
+// and no cycles), which lets the TAP complete the handshake.
 module mbist_ctrl (
   input  logic             clk,
   input  logic             rst_n_sync,
@@ -51,6 +53,8 @@ module mbist_ctrl (
   logic   request_seen;
   logic   armed;
   logic   start;
+  logic [1:0] settle;
+  logic   abort;
   logic [15:0] cycle_count;
   logic [2:0]  wait_count;
   logic        finish;
@@ -108,6 +112,18 @@ module mbist_ctrl (
 
   assign start = (phase == IDLE) && armed && request_seen;
 
+  // The synchronizer shows the TAP's real level from the second edge after our
+  // reset. A request still high then, never seen low, is one from before the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign abort = (phase == IDLE) && settle[1] && !armed && request_seen;
+
   // phases
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -127,6 +143,10 @@ module mbist_ctrl (
             bist_hold <= 1'b1;
             bist_running <= 1'b1;
             bist_done <= 1'b0;
+          end else if (abort) begin
+            phase <= ACK;
+            bist_ack <= 1'b1;
+            bist_done <= 1'b1;
           end
         end
         // The readys fall a cycle or two after bist_hold and transfers accepted
@@ -308,9 +328,14 @@ module mbist_ctrl (
   end
 
   // Results change only on the edge that raises done, so the TAP can read them
-  // whenever its synchronized copy of done is high.
+  // whenever its synchronized copy of done is high. Fail with an empty map marks
+  // an aborted run, because a run that finds a fault always names its macro.
   always_ff @(posedge clk) begin
-    if (finish) begin
+    if (abort) begin
+      bist_fail_map <= 9'd0;
+      bist_fail <= 1'b1;
+      bist_cycles <= 16'd0;
+    end else if (finish) begin
       bist_fail_map <= fail_map_run;
       bist_fail <= |fail_map_run;
       bist_cycles <= cycle_count;

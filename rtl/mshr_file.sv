@@ -5,7 +5,8 @@
 // waiting in S2 or L2, and the other joins it when it wants the same line. When an entry's hold has
 // run out it becomes a retire candidate, and in the next cycle its line is compared with every
 // accepted request still in the block. If none matches, the entry retires, or returns its merged
-// sectors to idle while other sectors are still outstanding.
+// sectors to idle while other sectors are still outstanding. A store may become a late store on a
+// merged sector only while enough of the hold is left for its L1 write to land inside it.
 module mshr_file #(
   parameter int NUM_MSHR = 32,
   localparam int INDEX_WIDTH = $clog2(NUM_MSHR)
@@ -14,20 +15,23 @@ module mshr_file #(
   input  logic                   rst_n,
   input  logic [7:0]             retire_hold,
   input  logic [5:0]             mshr_limit,
+  input  logic [3:0]             late_wait,
 
   // S1 and L1 lookups
   input  logic [40:0]            store_lookup_line,
   output logic                   store_lookup_hit,
   output logic [INDEX_WIDTH-1:0] store_lookup_index,
+  output logic [NUM_MSHR-1:0]    store_lookup_select,
   input  logic [40:0]            load_lookup_line,
   output logic                   load_lookup_hit,
   output logic [INDEX_WIDTH-1:0] load_lookup_index,
+  output logic [NUM_MSHR-1:0]    load_lookup_select,
 
   // store in S2
   input  logic                   store_wait_valid,
   input  logic                   store_wait_hit,
   input  logic [40:0]            store_wait_line,
-  input  logic [INDEX_WIDTH-1:0] store_wait_index,
+  input  logic [NUM_MSHR-1:0]    store_wait_select,
   input  logic [1:0]             store_wait_sector,
   output logic                   store_sector_idle,
   output logic                   store_sector_requested,
@@ -42,7 +46,7 @@ module mshr_file #(
   input  logic                   load_wait_valid,
   input  logic                   load_wait_hit,
   input  logic [40:0]            load_wait_line,
-  input  logic [INDEX_WIDTH-1:0] load_wait_index,
+  input  logic [NUM_MSHR-1:0]    load_wait_select,
   input  logic [1:0]             load_wait_sector,
   output logic                   load_sector_idle,
   output logic                   load_sector_merged,
@@ -52,6 +56,7 @@ module mshr_file #(
   input  logic [INDEX_WIDTH-1:0] load_request_index,
 
   output logic [INDEX_WIDTH-1:0] alloc_index,
+  output logic [NUM_MSHR-1:0]    alloc_select,
 
   // fill check (F1) and sector update (F3)
   input  logic [INDEX_WIDTH-1:0] check_id,
@@ -59,7 +64,7 @@ module mshr_file #(
   output logic                   check_requested,
   output logic                   check_staged,
   output logic [40:0]            check_line,
-  input  logic                   close_valid,
+  input  logic                   check_valid,
   input  logic                   merge_valid,
   input  logic [INDEX_WIDTH-1:0] merge_id,
   input  logic [1:0]             merge_sector,
@@ -74,9 +79,8 @@ module mshr_file #(
   output logic [40:0]            request_read_line,
 
   // retire
-  input  logic [NUM_MSHR-1:0]    parked_busy,
-  input  logic [7:0]             inflight_valid,
-  input  logic [8*41-1:0]        inflight_line,
+  input  logic [5:0]             inflight_valid,
+  input  logic [6*41-1:0]        inflight_line,
   output logic                   retire_drain,
 
   output logic                   empty,
@@ -92,6 +96,10 @@ module mshr_file #(
   // Times a retire candidate may be found blocked before the LSU ports close for it.
   localparam int DRAIN_AFTER = 8;
 
+  // A late store reaches l1_wr_* at most late_wait + 6 cycles after it leaves S2 (see
+  // l1_write_arb: the wait, the fill bubble four cycles on, and the write register).
+  localparam logic [4:0] LATE_LANDING = 5'd6;
+
   // Entry fields are flat vectors: entry i holds line bits [41i+40:41i], sector s state bits
   // [8i+2s+1:8i+2s], staged bit 4i+s and hold bits [8i+7:8i].
   logic [NUM_MSHR-1:0]    entry_valid;
@@ -99,6 +107,7 @@ module mshr_file #(
   logic [8*NUM_MSHR-1:0]  entry_state;
   logic [4*NUM_MSHR-1:0]  entry_staged;
   logic [8*NUM_MSHR-1:0]  entry_hold;
+  logic [NUM_MSHR-1:0]    entry_window;
   logic [5:0]             valid_count;
 
   // allocation
@@ -131,6 +140,7 @@ module mshr_file #(
   assign alloc_fire = store_alloc | load_alloc;
   assign alloc_line = store_grant ? store_wait_line : load_wait_line;
   assign alloc_onehot = free_onehot & {NUM_MSHR{alloc_fire}};
+  assign alloc_select = free_onehot;
 
   // a store and a load waiting on the same new line share one MSHR
   logic waits_same_line;
@@ -168,6 +178,8 @@ module mshr_file #(
 
   assign store_lookup_hit = |store_match;
   assign load_lookup_hit = |load_match;
+  assign store_lookup_select = store_match;
+  assign load_lookup_select = load_match;
 
   always_comb begin
     store_lookup_index = '0;
@@ -178,15 +190,34 @@ module mshr_file #(
     end
   end
 
-  // sector reads
+  // sector reads, selected by the one-hot match that S2 and L2 keep, to save a decode
+  logic [7:0] store_entry_state;
+  logic [3:0] store_entry_staged;
+  logic       store_entry_window;
+  logic [7:0] load_entry_state;
   logic [1:0] store_state;
   logic [1:0] load_state;
 
-  assign store_state = entry_state[{store_wait_index, store_wait_sector, 1'b0} +: 2];
-  assign store_sector_idle = store_state == IDLE;
+  always_comb begin
+    store_entry_state = '0;
+    store_entry_staged = '0;
+    store_entry_window = 1'b0;
+    load_entry_state = '0;
+    for (int i = 0; i < NUM_MSHR; i++) begin
+      store_entry_state = store_entry_state | (entry_state[8*i +: 8] & {8{store_wait_select[i]}});
+      store_entry_staged = store_entry_staged | (entry_staged[4*i +: 4] & {4{store_wait_select[i]}});
+      store_entry_window = store_entry_window | (entry_window[i] & store_wait_select[i]);
+      load_entry_state = load_entry_state | (entry_state[8*i +: 8] & {8{load_wait_select[i]}});
+    end
+  end
+
+  // A merged sector whose late write could land after L1 may have dropped the line counts as idle
+  // for a store, so the store requests it again and is staged.
+  assign store_state = store_entry_state[2*store_wait_sector +: 2];
+  assign store_sector_idle = (store_state == IDLE) | ((store_state == MERGED) & ~store_entry_window);
   assign store_sector_requested = store_state == REQUESTED;
-  assign store_sector_staged = entry_staged[{store_wait_index, store_wait_sector}];
-  assign load_state = entry_state[{load_wait_index, load_wait_sector, 1'b0} +: 2];
+  assign store_sector_staged = store_entry_staged[store_wait_sector];
+  assign load_state = load_entry_state[2*load_wait_sector +: 2];
   assign load_sector_idle = load_state == IDLE;
   assign load_sector_merged = load_state == MERGED;
 
@@ -221,8 +252,11 @@ module mshr_file #(
   logic                   retire_fire;
   logic                   sweep_fire;
   logic [40:0]            candidate_line;
-  logic [7:0]             inflight_match;
+  logic [5:0]             inflight_match;
 
+  // Parked loads need not hold an entry. A load parks only on a requested or closed sector, which
+  // keeps the entry busy, and once that sector merges every load on it is woken and refers only to
+  // its merged-buffer entry.
   always_comb begin
     for (int i = 0; i < NUM_MSHR; i++) begin
       sector_busy[i] = 1'b0;
@@ -231,7 +265,7 @@ module mshr_file #(
         sector_busy[i] = sector_busy[i] | (entry_state[8*i + 2*s +: 2] == REQUESTED) | (entry_state[8*i + 2*s +: 2] == CLOSED);
         sector_merged[i] = sector_merged[i] | (entry_state[8*i + 2*s +: 2] == MERGED);
       end
-      eligible[i] = entry_valid[i] & (entry_hold[8*i +: 8] == 8'd0) & ~parked_busy[i] & (sector_merged[i] | ~sector_busy[i]);
+      eligible[i] = entry_valid[i] & (entry_hold[8*i +: 8] == 8'd0) & ~late_busy[i] & (sector_merged[i] | ~sector_busy[i]);
     end
   end
 
@@ -254,20 +288,25 @@ module mshr_file #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    candidate_index <= next_index;
-    candidate_onehot <= next_onehot;
-  end
+  // The candidate's line is read in the pick cycle, so the next cycle holds only the compares.
+  // An entry's line changes only when it is allocated, which cannot happen while it is valid.
+  logic [40:0] next_line;
 
   always_comb begin
-    candidate_line = '0;
+    next_line = '0;
     for (int i = 0; i < NUM_MSHR; i++) begin
-      candidate_line = candidate_line | (entry_line[41*i +: 41] & {41{candidate_onehot[i]}});
+      next_line = next_line | (entry_line[41*i +: 41] & {41{next_onehot[i]}});
     end
   end
 
+  always_ff @(posedge clk) begin
+    candidate_index <= next_index;
+    candidate_onehot <= next_onehot;
+    candidate_line <= next_line;
+  end
+
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 6; k++) begin
       inflight_match[k] = inflight_valid[k] & (inflight_line[41*k +: 41] == candidate_line);
     end
   end
@@ -323,7 +362,7 @@ module mshr_file #(
       entry_alloc[i] = alloc_onehot[i];
       entry_retire[i] = retire_fire & candidate_onehot[i];
       entry_sweep[i] = sweep_fire & candidate_onehot[i];
-      entry_touch[i] = (touch_valid & (touch_index == INDEX_WIDTH'(i))) | late_busy[i] | entry_alloc[i];
+      entry_touch[i] = (touch_valid & (touch_index == INDEX_WIDTH'(i))) | entry_alloc[i];
     end
   end
 
@@ -345,14 +384,31 @@ module mshr_file #(
     end
   end
 
+  // The hold counts down the cycles left until RETIRE_HOLD have passed since the line's last L1
+  // write, which lands in the cycle after its touch. A waiting late store does not reload it but
+  // keeps the entry from retiring. The window flag is set while at least late_reach cycles are left.
+  logic [4:0] late_reach;
+  logic       touch_window;
+
+  always_ff @(posedge clk) begin
+    late_reach <= 5'(late_wait) + LATE_LANDING;
+  end
+
+  assign touch_window = retire_hold >= 8'(late_reach);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_MSHR; i++) begin
       if (!rst_n) begin
         entry_hold[8*i +: 8] <= '0;
+        entry_window[i] <= 1'b0;
       end else if (entry_touch[i]) begin
         entry_hold[8*i +: 8] <= retire_hold;
+        entry_window[i] <= touch_window;
       end else if (entry_hold[8*i +: 8] != 8'd0) begin
         entry_hold[8*i +: 8] <= entry_hold[8*i +: 8] - 8'd1;
+        entry_window[i] <= entry_hold[8*i +: 8] > 8'(late_reach);
+      end else begin
+        entry_window[i] <= 1'b0;
       end
     end
   end
@@ -362,12 +418,14 @@ module mshr_file #(
   logic [4*NUM_MSHR-1:0] close_now;
   logic [4*NUM_MSHR-1:0] merge_now;
 
+  // A fill in F1 closes its sector only if it is requested. Each entry decides that itself, so the
+  // close does not wait for the 32-way check read.
   always_comb begin
     for (int i = 0; i < NUM_MSHR; i++) begin
       for (int s = 0; s < 4; s++) begin
         requested_now[4*i + s] = (store_request && store_request_index == INDEX_WIDTH'(i) && store_wait_sector == 2'(s)) || (load_request && load_request_index == INDEX_WIDTH'(i) && load_wait_sector == 2'(s));
         staged_now[4*i + s] = store_stage && store_request_index == INDEX_WIDTH'(i) && store_wait_sector == 2'(s);
-        close_now[4*i + s] = close_valid && check_id == INDEX_WIDTH'(i) && check_sector == 2'(s);
+        close_now[4*i + s] = check_valid && check_id == INDEX_WIDTH'(i) && check_sector == 2'(s) && entry_state[8*i + 2*s +: 2] == REQUESTED;
         merge_now[4*i + s] = merge_valid && merge_id == INDEX_WIDTH'(i) && merge_sector == 2'(s);
       end
     end

@@ -77,8 +77,16 @@ module park_table #(
     .index(free_index)
   );
 
+  // The park decision stalls the whole load pipeline, so it uses a registered room flag instead
+  // of the 128-entry free search. The flag promises a free entry in this cycle: last cycle had two
+  // free, or one free and no park, or a pick that frees one.
+  logic room;
+  logic free_two;
+
+  assign free_two = |(~entry_valid & ~free_onehot);
+
   // A park writes the SRAMs, so it waits while the picked index reads them.
-  assign park_done = park_valid & free_found & ~read_port_q;
+  assign park_done = park_valid & room & ~read_port_q;
   assign parked = free_onehot & {ENTRIES{park_done}};
 
   // wakeup compare
@@ -110,7 +118,9 @@ module park_table #(
       entry_ready <= '0;
       read_port_q <= 1'b0;
       align_valid <= 1'b0;
+      room <= 1'b0;
     end else begin
+      room <= free_two | (free_found & ~park_done) | pick;
       entry_valid <= (entry_valid & ~picked) | parked;
       entry_ready <= (entry_ready & ~picked) | wake | (parked & {ENTRIES{park_bypass}});
       read_port_q <= pick;
@@ -153,7 +163,7 @@ module park_table #(
   logic       park_blocked;
   logic [3:0] park_wait_next;
 
-  assign park_blocked = park_valid & free_found & read_port_q;
+  assign park_blocked = park_valid & room & read_port_q;
   assign park_wait_next = !park_blocked ? 4'd0 : (park_wait_q == 4'hf) ? park_wait_q : park_wait_q + 4'd1;
 
   always_ff @(posedge clk) begin

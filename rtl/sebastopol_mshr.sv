@@ -211,10 +211,11 @@ module sebastopol_mshr #(
   logic [40:0]            store_lookup_line;
   logic                   store_lookup_hit;
   logic [INDEX_WIDTH-1:0] store_lookup_index;
+  logic [NUM_MSHR-1:0]    store_lookup_select;
   logic                   store_wait_valid;
   logic                   store_wait_hit;
   logic [40:0]            store_wait_line;
-  logic [INDEX_WIDTH-1:0] store_wait_index;
+  logic [NUM_MSHR-1:0]    store_wait_select;
   logic [1:0]             store_wait_sector;
   logic                   store_sector_idle;
   logic                   store_sector_requested;
@@ -225,6 +226,8 @@ module sebastopol_mshr #(
   logic [INDEX_WIDTH-1:0] store_request_index;
   logic                   stage_valid;
   logic [6:0]             stage_row;
+  logic                   store_hit_valid;
+  logic [6:0]             store_hit_row;
   logic [255:0]           stage_data;
   logic [31:0]            stage_mask;
   logic [255:0]           stage_data_mask;
@@ -232,17 +235,19 @@ module sebastopol_mshr #(
   logic [63:0]            stage_flag_mask;
   logic                   late_valid;
   logic                   late_ready;
-  logic [3:0]             store_inflight_valid;
-  logic [4*41-1:0]        store_inflight_line;
+  logic [2:0]             store_inflight_valid;
+  logic [3*41-1:0]        store_inflight_line;
   logic                   store_idle_next;
 
   logic [40:0]            load_lookup_line;
   logic                   load_lookup_hit;
   logic [INDEX_WIDTH-1:0] load_lookup_index;
+  logic [NUM_MSHR-1:0]    load_lookup_select;
   logic                   load_wait_valid;
   logic                   load_wait_hit;
   logic [40:0]            load_wait_line;
   logic [INDEX_WIDTH-1:0] load_wait_index;
+  logic [NUM_MSHR-1:0]    load_wait_select;
   logic [1:0]             load_wait_sector;
   logic                   load_sector_idle;
   logic                   load_sector_merged;
@@ -255,17 +260,18 @@ module sebastopol_mshr #(
   logic                   park_done;
   logic                   replay_valid;
   logic [31:0]            replay_tag;
-  logic [3:0]             load_inflight_valid;
-  logic [4*41-1:0]        load_inflight_line;
+  logic [2:0]             load_inflight_valid;
+  logic [3*41-1:0]        load_inflight_line;
   logic                   load_idle;
 
   logic [INDEX_WIDTH-1:0] alloc_index;
+  logic [NUM_MSHR-1:0]    alloc_select;
   logic [INDEX_WIDTH-1:0] check_id;
   logic [1:0]             check_sector;
   logic                   check_requested;
   logic                   check_staged;
   logic [40:0]            check_line;
-  logic                   close_valid;
+  logic                   check_valid;
   logic                   staging_read_enable;
   logic [6:0]             staging_read_address;
   logic [255:0]           staging_read_data;
@@ -332,10 +338,11 @@ module sebastopol_mshr #(
     .lookup_line(store_lookup_line),
     .lookup_hit(store_lookup_hit),
     .lookup_index(store_lookup_index),
+    .lookup_select(store_lookup_select),
     .wait_valid(store_wait_valid),
     .wait_hit(store_wait_hit),
     .wait_line(store_wait_line),
-    .wait_index(store_wait_index),
+    .wait_select(store_wait_select),
     .wait_sector(store_wait_sector),
     .sector_idle(store_sector_idle),
     .sector_requested(store_sector_requested),
@@ -343,6 +350,7 @@ module sebastopol_mshr #(
     .alloc(store_alloc),
     .join_alloc(store_join),
     .alloc_index(alloc_index),
+    .alloc_select(alloc_select),
     .request_valid(store_request),
     .request_index(store_request_index),
     .stage_valid(stage_valid),
@@ -350,6 +358,8 @@ module sebastopol_mshr #(
     .stage_data(stage_data),
     .stage_mask(stage_mask),
     .stage_data_mask(stage_data_mask),
+    .hit_valid(store_hit_valid),
+    .hit_row(store_hit_row),
     .stage_flag_data(stage_flag_data),
     .stage_flag_mask(stage_flag_mask),
     .late_valid(late_valid),
@@ -376,16 +386,19 @@ module sebastopol_mshr #(
     .lookup_line(load_lookup_line),
     .lookup_hit(load_lookup_hit),
     .lookup_index(load_lookup_index),
+    .lookup_select(load_lookup_select),
     .wait_valid(load_wait_valid),
     .wait_hit(load_wait_hit),
     .wait_line(load_wait_line),
     .wait_index(load_wait_index),
+    .wait_select(load_wait_select),
     .wait_sector(load_wait_sector),
     .sector_idle(load_sector_idle),
     .sector_merged(load_sector_merged),
     .alloc(load_alloc),
     .join_alloc(load_join),
     .alloc_index(alloc_index),
+    .alloc_select(alloc_select),
     .request_valid(load_request),
     .request_index(load_request_index),
     .park_valid(park_valid),
@@ -405,16 +418,19 @@ module sebastopol_mshr #(
     .rst_n(rst_n_sync),
     .retire_hold(retire_hold),
     .mshr_limit(mshr_limit),
+    .late_wait(late_wait),
     .store_lookup_line(store_lookup_line),
     .store_lookup_hit(store_lookup_hit),
     .store_lookup_index(store_lookup_index),
+    .store_lookup_select(store_lookup_select),
     .load_lookup_line(load_lookup_line),
     .load_lookup_hit(load_lookup_hit),
     .load_lookup_index(load_lookup_index),
+    .load_lookup_select(load_lookup_select),
     .store_wait_valid(store_wait_valid),
     .store_wait_hit(store_wait_hit),
     .store_wait_line(store_wait_line),
-    .store_wait_index(store_wait_index),
+    .store_wait_select(store_wait_select),
     .store_wait_sector(store_wait_sector),
     .store_sector_idle(store_sector_idle),
     .store_sector_requested(store_sector_requested),
@@ -427,7 +443,7 @@ module sebastopol_mshr #(
     .load_wait_valid(load_wait_valid),
     .load_wait_hit(load_wait_hit),
     .load_wait_line(load_wait_line),
-    .load_wait_index(load_wait_index),
+    .load_wait_select(load_wait_select),
     .load_wait_sector(load_wait_sector),
     .load_sector_idle(load_sector_idle),
     .load_sector_merged(load_sector_merged),
@@ -436,12 +452,13 @@ module sebastopol_mshr #(
     .load_request(load_request),
     .load_request_index(load_request_index),
     .alloc_index(alloc_index),
+    .alloc_select(alloc_select),
     .check_id(check_id),
     .check_sector(check_sector),
     .check_requested(check_requested),
     .check_staged(check_staged),
     .check_line(check_line),
-    .close_valid(close_valid),
+    .check_valid(check_valid),
     .merge_valid(update_valid),
     .merge_id(update_id),
     .merge_sector(update_sector),
@@ -450,7 +467,6 @@ module sebastopol_mshr #(
     .late_busy(late_busy),
     .request_read_index(request_read_index),
     .request_read_line(request_read_line),
-    .parked_busy(parked_busy),
     .inflight_valid({load_inflight_valid, store_inflight_valid}),
     .inflight_line({load_inflight_line, store_inflight_line}),
     .retire_drain(retire_drain),
@@ -494,13 +510,13 @@ module sebastopol_mshr #(
     .check_requested(check_requested),
     .check_staged(check_staged),
     .check_line(check_line),
-    .close_valid(close_valid),
+    .check_valid(check_valid),
     .staging_read_enable(staging_read_enable),
     .staging_read_address(staging_read_address),
     .staging_read_data(staging_read_data),
     .mask_read_data(mask_read_data),
-    .stage_valid(stage_valid),
-    .stage_row(stage_row),
+    .store_hit_valid(store_hit_valid),
+    .store_hit_row(store_hit_row),
     .stage_data(stage_data),
     .stage_mask(stage_mask),
     .parked_busy(parked_busy),
