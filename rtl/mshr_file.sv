@@ -6,7 +6,9 @@
 // run out it becomes a retire candidate, and in the next cycle its line is compared with every
 // accepted request still in the block. If none matches, the entry retires, or returns its merged
 // sectors to idle while other sectors are still outstanding. A store may become a late store on a
-// merged sector only while enough of the hold is left for its L1 write to land inside it.
+// merged sector only while enough of the hold is left for its L1 write to land inside it. Otherwise
+// the sector is requested again, and until that fill merges, loads on it are replayed and
+// lsu_st_idle stays low, because L1 may still hold newer bytes than the fill brings.
 module mshr_file #(
   parameter int NUM_MSHR = 32,
   localparam int INDEX_WIDTH = $clog2(NUM_MSHR)
@@ -83,6 +85,7 @@ module mshr_file #(
   input  logic [6*41-1:0]        inflight_line,
   output logic                   retire_drain,
 
+  output logic                   renew_pending,
   output logic                   empty,
   output logic                   alloc_event,
   output logic                   stall_event
@@ -106,6 +109,8 @@ module mshr_file #(
   logic [41*NUM_MSHR-1:0] entry_line;
   logic [8*NUM_MSHR-1:0]  entry_state;
   logic [4*NUM_MSHR-1:0]  entry_staged;
+  logic [4*NUM_MSHR-1:0]  entry_renewed;
+  logic [4*NUM_MSHR-1:0]  entry_kept;
   logic [8*NUM_MSHR-1:0]  entry_hold;
   logic [NUM_MSHR-1:0]    entry_window;
   logic [5:0]             valid_count;
@@ -193,33 +198,39 @@ module mshr_file #(
   // sector reads, selected by the one-hot match that S2 and L2 keep, to save a decode
   logic [7:0] store_entry_state;
   logic [3:0] store_entry_staged;
+  logic [3:0] store_entry_kept;
   logic       store_entry_window;
   logic [7:0] load_entry_state;
+  logic [3:0] load_entry_renewed;
   logic [1:0] store_state;
   logic [1:0] load_state;
 
   always_comb begin
     store_entry_state = '0;
     store_entry_staged = '0;
+    store_entry_kept = '0;
     store_entry_window = 1'b0;
     load_entry_state = '0;
+    load_entry_renewed = '0;
     for (int i = 0; i < NUM_MSHR; i++) begin
       store_entry_state = store_entry_state | (entry_state[8*i +: 8] & {8{store_wait_select[i]}});
       store_entry_staged = store_entry_staged | (entry_staged[4*i +: 4] & {4{store_wait_select[i]}});
+      store_entry_kept = store_entry_kept | (entry_kept[4*i +: 4] & {4{store_wait_select[i]}});
       store_entry_window = store_entry_window | (entry_window[i] & store_wait_select[i]);
       load_entry_state = load_entry_state | (entry_state[8*i +: 8] & {8{load_wait_select[i]}});
+      load_entry_renewed = load_entry_renewed | (entry_renewed[4*i +: 4] & {4{load_wait_select[i]}});
     end
   end
 
-  // A merged sector whose late write could land after L1 may have dropped the line counts as idle
-  // for a store, so the store requests it again and is staged.
+  // A merged sector whose late write could land after L1 may have dropped it counts as idle for a
+  // store, so the store requests it again and is staged.
   assign store_state = store_entry_state[2*store_wait_sector +: 2];
-  assign store_sector_idle = (store_state == IDLE) | ((store_state == MERGED) & ~store_entry_window);
+  assign store_sector_idle = (store_state == IDLE) | ((store_state == MERGED) & ~(store_entry_window & store_entry_kept[store_wait_sector]));
   assign store_sector_requested = store_state == REQUESTED;
   assign store_sector_staged = store_entry_staged[store_wait_sector];
   assign load_state = load_entry_state[2*load_wait_sector +: 2];
   assign load_sector_idle = load_state == IDLE;
-  assign load_sector_merged = load_state == MERGED;
+  assign load_sector_merged = (load_state == MERGED) | load_entry_renewed[load_wait_sector];
 
   // Line reads are AND-OR selects, because the line width is not a power of two. The fill id
   // comes from the port, so an id beyond the file reads as not requested.
@@ -419,7 +430,7 @@ module mshr_file #(
   logic [4*NUM_MSHR-1:0] merge_now;
 
   // A fill in F1 closes its sector only if it is requested. Each entry decides that itself, so the
-  // close does not wait for the 32-way check read.
+  // close does not wait for the check read across every entry.
   always_comb begin
     for (int i = 0; i < NUM_MSHR; i++) begin
       for (int s = 0; s < 4; s++) begin
@@ -437,6 +448,8 @@ module mshr_file #(
         if (!rst_n) begin
           entry_state[8*i + 2*s +: 2] <= IDLE;
           entry_staged[4*i + s] <= 1'b0;
+          entry_renewed[4*i + s] <= 1'b0;
+          entry_kept[4*i + s] <= 1'b0;
         end else begin
           if (entry_alloc[i]) begin
             entry_state[8*i + 2*s +: 2] <= requested_now[4*i + s] ? REQUESTED : IDLE;
@@ -456,11 +469,28 @@ module mshr_file #(
           end else if (requested_now[4*i + s]) begin
             entry_staged[4*i + s] <= 1'b0;
           end
+
+          // a merged sector requested again by a store
+          if (requested_now[4*i + s] && !entry_alloc[i] && entry_state[8*i + 2*s +: 2] == MERGED) begin
+            entry_renewed[4*i + s] <= 1'b1;
+          end else if (merge_now[4*i + s]) begin
+            entry_renewed[4*i + s] <= 1'b0;
+          end
+
+          // L1 keeps a merged sector only until the line's hold has once run out, and a later
+          // write of another sector does not bring it back.
+          if (merge_now[4*i + s]) begin
+            entry_kept[4*i + s] <= 1'b1;
+          end else if (entry_hold[8*i +: 8] == 8'd0 && !entry_touch[i]) begin
+            entry_kept[4*i + s] <= 1'b0;
+          end
         end
       end
     end
   end
 
+  // The store that requests a merged sector again counts from its own S2 cycle.
+  assign renew_pending = |entry_renewed | (store_request & ~store_alloc & (store_state == MERGED));
   assign empty = ~|entry_valid;
 
 endmodule

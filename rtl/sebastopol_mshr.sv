@@ -1,10 +1,10 @@
 // Sebastopol-MSHR, the sectored L1 miss coalescer of one GPU compute unit. Stores and loads that
-// missed in L1 share 32 MSHRs by line, stores are staged until their sector's fill arrives, and
+// missed in L1 share NUM_MSHR MSHRs by line, stores are staged until their sector's fill arrives, and
 // every fill is merged with its staged bytes, written to the L1 array and used to answer the loads
 // parked on it. The top holds the reset synchronizers, the nine SRAM wrappers, the texture
 // pass-through, the APB registers, the TAP and the memory BIST engine.
 module sebastopol_mshr #(
-  parameter int NUM_MSHR = 32
+  parameter int NUM_MSHR = 24
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -297,6 +297,7 @@ module sebastopol_mshr #(
   logic [NUM_MSHR-1:0]    parked_busy;
   logic [3:0]             buffer_busy;
   logic                   mshr_empty;
+  logic                   renew_pending;
   logic                   park_idle;
 
   logic                   ram_enable;
@@ -470,6 +471,7 @@ module sebastopol_mshr #(
     .inflight_valid({load_inflight_valid, store_inflight_valid}),
     .inflight_line({load_inflight_line, store_inflight_line}),
     .retire_drain(retire_drain),
+    .renew_pending(renew_pending),
     .empty(mshr_empty),
     .alloc_event(alloc_event),
     .stall_event(stall_event)
@@ -676,7 +678,7 @@ module sebastopol_mshr #(
       core_idle <= 1'b0;
       event_pulse <= '0;
     end else begin
-      lsu_st_idle <= store_idle_next & late_idle_next;
+      lsu_st_idle <= store_idle_next & late_idle_next & ~renew_pending;
       core_idle <= lsu_st_idle & load_idle & fill_idle & park_idle & mshr_empty & ~l1_wr_valid & ~lsu_wb_valid;
       event_pulse <= {stall_event, late_event, align_valid, (align_valid & align_replay) | replay_valid, alloc_event, send_event, stray_event, fill_accept_event, load_accept_event, store_accept_event};
     end

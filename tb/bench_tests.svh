@@ -1,0 +1,927 @@
+// Test sequences of the top-level bench
+
+  // helpers for directed cases
+  function automatic int request_index(key_t key);
+    foreach (l2_out[i])
+      if (key_of(l2_out[i].line, l2_out[i].sector) == key)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_request(key_t key, int limit = 2000);
+    longint start = cycle;
+    while (request_index(key) < 0 && cycle - start < limit)
+      @(posedge clk);
+    if (request_index(key) < 0)
+      fail($sformatf("no request for %s within %0d cycles", key_text(key), limit));
+  endtask
+
+  function automatic void release_fill(key_t key, longint at);
+    int index = request_index(key);
+    if (index < 0) begin
+      fail($sformatf("no request for %s to release", key_text(key)));
+      return;
+    end
+    l2_out[index].hold = 0;
+    l2_out[index].release_at = at;
+  endfunction
+
+  function automatic void hold_all_requests();
+    foreach (l2_out[i])
+      l2_out[i].hold = 1;
+  endfunction
+
+  task automatic wait_store(int unsigned seq, int limit = 3000);
+    longint start = cycle;
+    while (!store_how.exists(seq) && cycle - start < limit)
+      @(posedge clk);
+    if (!store_how.exists(seq))
+      fail($sformatf("store %0d not delivered within %0d cycles", seq, limit));
+  endtask
+
+  task automatic wait_load(logic [31:0] tag, int limit = 3000);
+    longint start = cycle;
+    while (!load_how.exists(tag) && cycle - start < limit)
+      @(posedge clk);
+    if (!load_how.exists(tag))
+      fail($sformatf("load tag %h not answered within %0d cycles", tag, limit));
+  endtask
+
+  task automatic wait_accepted_loads(int count, int limit = 3000);
+    longint start = cycle;
+    while (ld_out.size() < count && cycle - start < limit)
+      @(posedge clk);
+    if (ld_out.size() < count)
+      fail($sformatf("only %0d of %0d loads accepted", ld_out.size(), count));
+  endtask
+
+  function automatic logic [159:0] same_offset(logic [4:0] offset);
+    return {32{offset}};
+  endfunction
+
+  function automatic int unsigned queue_store_data(line_t line, logic [1:0] sector, sector_t data,
+                                                   logic [31:0] mask);
+    int unsigned seq = queue_store(line, sector, mask);
+    st_queue[st_queue.size() - 1].data = data;
+    st_queue[st_queue.size() - 1].given_data = 1;
+    return seq;
+  endfunction
+
+  // a fresh line for each directed case
+  line_t fresh_line = 41'h0_1000_0000;
+  function automatic line_t new_line();
+    fresh_line = fresh_line + 1;
+    return fresh_line;
+  endfunction
+
+  task automatic restore_limits();
+    set_limit(REG_RETIRE_HOLD, HOLD_RESET, HOLD_RESET);
+    set_limit(REG_MSHR_LIMIT, num_mshr, num_mshr);
+    set_limit(REG_LATE_WAIT, 4, 4);
+    set_limit(REG_PARK_AGE, 4, 4);
+    limit_enforced = num_mshr;
+  endtask
+
+  // workload run
+  task automatic test_workload();
+    int unsigned window;
+    apb_expect(REG_ID, id_value(), "ID");
+    fill_eager = 1;
+    fill_delay_min = 16;
+    fill_delay_span = 16;
+    gen_workload = 1;
+    window_start = cycle + 400;
+    window_end = window_start + 2000;
+    window = window_end - window_start;
+    until_cycle(window_end + 4);
+    gen_workload = 0;
+    $display("FIGURE store_sectors_per_kcycle %0d", window_stores * 1000 / window);
+    $display("FIGURE fill_sectors_per_kcycle %0d", window_fills * 1000 / window);
+    $display("FIGURE workload_start_ns %0d", $rtoi(real'(window_start) * clk_period));
+    $display("FIGURE workload_end_ns %0d", $rtoi(real'(window_end) * clk_period));
+    $display("workload window: st_ready low %0d cycles, LSU idle %0d cycles", window_st_low, window_st_idle);
+    $display("workload window: cycles %0d to %0d, %0d stores, %0d fills, %0d loads answered, %0d parked at most",
+             window_start, window_end, window_stores, window_fills, count_data, max_parked_seen);
+    if (window_stores < window || window_fills < window)
+      fail($sformatf("workload below one store and one fill per cycle: %0d stores, %0d fills in %0d cycles",
+                     window_stores, window_fills, window));
+    if (count_data < window / 4)
+      fail($sformatf("workload woke only %0d loads", count_data));
+    drain();
+    $display("FIGURE fill_latency_max %0d", fill_latency_max);
+    check_counters("after the workload");
+  endtask
+
+  // random run
+  task automatic test_random();
+    check_register_map();
+    lsu_delay_max = 7;
+    evict_pct = 4;
+    evict_margin = 4;
+    l1_capacity = 40;
+    req_ready_pct = 85;
+    fill_gap_pct = 15;
+    fill_delay_min = 2;
+    fill_delay_span = 60;
+    gen_random = 1;
+    gen_store_pct = 40;
+    gen_load_pct = 40;
+
+    // many lines: allocation pressure on the 32 MSHRs
+    gen_lines = 64;
+    clk_cycles(2500);
+
+    // few lines: collisions on sectors and bytes
+    gen_base = 41'h0_0050_0000;
+    gen_lines = 5;
+    clk_cycles(1500);
+
+    // short hold and a small MSHR file
+    gen_random = 0;
+    drain();
+    set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
+    set_limit(REG_MSHR_LIMIT, 6, 6);
+    limit_enforced = 6;
+    gen_base = 41'h0_0060_0000;
+    gen_lines = 10;
+    gen_random = 1;
+    clk_cycles(1500);
+    evict_pct = 0;
+    l1_capacity = 0;
+    drain();
+    restore_limits();
+    check_counters("after random traffic");
+  endtask
+
+  // resets run
+  task automatic check_readys_within(int limit, string what);
+    longint start = cycle;
+    while (!(lsu_st_ready && lsu_ld_ready && l2_fill_ready) && cycle - start <= limit + 1)
+      @(posedge clk);
+    if (!(lsu_st_ready && lsu_ld_ready && l2_fill_ready))
+      fail($sformatf("%s: readys not up within %0d cycles of release", what, limit));
+  endtask
+
+  task automatic core_reset_case(int length, string what);
+    line_t store_line = new_line();
+    line_t load_line = new_line();
+    int unsigned seq;
+    logic [31:0] tag;
+    request_t stray;
+    bit generating = gen_random;
+    gen_random = 0;
+    core_reset(length);
+
+    // accesses presented in the first cycle after release
+    seq = queue_store(store_line, 2'd1, 32'h00FF_00F0);
+    tag = queue_load(load_line, 2'd2, 32'hFFFF_FFFF, random_offsets(), 2'd2, 1'b0);
+    stray.id = 5'd5;
+    stray.line = new_line();
+    stray.sector = 2'd0;
+    stray_queue.push_back(stray);
+    check_readys_within(4, what);
+    gen_random = generating;
+    wait_store(seq);
+    wait_load(tag);
+    if (load_how.exists(tag) && load_how[tag] != ANSWERED)
+      fail($sformatf("%s: first load after release was not answered by the block", what));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic slverr;
+    longint progress_mark;
+    lsu_delay_max = 7;
+    gen_random = 1;
+    gen_lines = 24;
+    evict_pct = 2;
+    l1_capacity = 32;
+    fill_delay_min = 4;
+    fill_delay_span = 30;
+    clk_cycles(700);
+
+    // rst_n alone, twice, at different points of the traffic
+    core_reset_case(10, "rst_n");
+    clk_cycles(500);
+    core_reset_case(3, "short rst_n");
+    clk_cycles(300);
+    gen_random = 0;
+    drain();
+    check_counters("after rst_n");
+    gen_random = 1;
+
+    // presetn alone: registers return to reset values, a transfer begun in reset completes after
+    set_limit(REG_LATE_WAIT, 6, 6);
+    hold_max = 48;
+    set_limit(REG_RETIRE_HOLD, 48, 48);
+    progress_mark = count_store + count_load + count_fill;
+    @(negedge pclk);
+    #3.3;
+    presetn = 0;
+    fork
+      begin
+        apb_access(0, REG_ID, 0, value, slverr);
+        if (value !== id_value() || slverr)
+          fail($sformatf("APB read begun in presetn gave %h pslverr %b", value, slverr));
+      end
+      begin
+        pclk_cycles(6);
+        #2.1;
+        presetn = 1;
+      end
+    join
+    apb_expect(REG_RETIRE_HOLD, HOLD_RESET, "RETIRE_HOLD after presetn");
+    apb_expect(REG_LATE_WAIT, 4, "LATE_WAIT after presetn");
+    apb_expect(REG_ID, id_value(), "ID after presetn");
+    pclk_cycles(24);
+    if (count_store + count_load + count_fill == progress_mark)
+      fail("core traffic stopped during presetn");
+    clk_cycles(300);
+
+    // trst_n alone: the TAP is back in Test-Logic-Reset with IDCODE selected
+    tap_reset_tms();
+    tap_ir(IR_BYPASS);
+    progress_mark = count_store + count_load + count_fill;
+    @(negedge tck);
+    #7.0;
+    trst_n = 0;
+    repeat (3) @(negedge tck);
+    #5.0;
+    trst_n = 1;
+    tap_idle();
+    check_idcode("first scan after trst_n");
+    if (count_store + count_load + count_fill == progress_mark)
+      fail("core traffic stopped during trst_n");
+    clk_cycles(300);
+    gen_random = 0;
+    drain();
+    check_counters("after all resets");
+  endtask
+
+  // limits run
+  task automatic case_all_mshrs();
+    int unsigned seqs [$];
+    bit [31:0] ids;
+    fill_hold_all = 1;
+    for (int i = 0; i < num_mshr + 6; i++)
+      seqs.push_back(queue_store(new_line(), 2'(i % 4), 32'h1 << (i % 32)));
+    clk_cycles(120);
+    ids = '0;
+    foreach (l2_out[i])
+      ids[l2_out[i].id] = 1'b1;
+    if (l2_out.size() != num_mshr || ids != (64'h1 << num_mshr) - 1)
+      fail($sformatf("all MSHRs: %0d requests over ids %h with %0d lines waiting", l2_out.size(), ids, num_mshr + 6));
+    if (lsu_st_ready)
+      fail("lsu_st_ready high while stores wait for an MSHR");
+    fill_hold_all = 0;
+    drain();
+  endtask
+
+  task automatic case_all_parked();
+    line_t lines [4];
+    int accepted_max;
+    longint start;
+    fill_hold_all = 1;
+    foreach (lines[i])
+      lines[i] = new_line();
+    for (int i = 0; i < PARK_ENTRIES + 12; i++)
+      void'(queue_load(lines[i % 4], 2'((i / 4) % 4), random_lanes(), random_offsets(), 2'(urange(4)), 1'b1));
+    wait_accepted_loads(PARK_ENTRIES);
+    clk_cycles(60);
+    accepted_max = ld_out.size();
+    start = cycle;
+    while (cycle - start < 100) begin
+      @(posedge clk);
+      if (lsu_ld_ready)
+        fail("lsu_ld_ready high with every parked entry in use");
+    end
+    if (ld_out.size() != accepted_max)
+      fail($sformatf("loads accepted while all %0d entries were in use", PARK_ENTRIES));
+    $display("all parked: %0d loads accepted before lsu_ld_ready stayed low", accepted_max);
+    fill_hold_all = 0;
+    drain();
+  endtask
+
+  // fills with parked loads arrive back to back while new loads keep parking
+  task automatic case_buffer_full(bit with_parking);
+    line_t lines [2];
+    line_t other = new_line();
+    int unsigned replays_before = count_replay;
+    longint first_fill;
+    fill_hold_all = 1;
+    lines[0] = new_line();
+    lines[1] = new_line();
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 4; k++)
+        void'(queue_load(lines[s / 4], 2'(s % 4), random_lanes(), random_offsets(), 2'(urange(4)), chance(50)));
+    wait_accepted_loads(32);
+    clk_cycles(10);
+    hold_all_requests();
+    fill_hold_all = 0;
+    first_fill = cycle + 4;
+    for (int s = 0; s < 8; s++)
+      release_fill(key_of(lines[s / 4], 2'(s % 4)), first_fill + s);
+    if (with_parking)
+      for (int k = 0; k < 24; k++)
+        void'(queue_load(other, 2'(k % 4), random_lanes(), random_offsets(), 2'd2, 1'b0));
+    clk_cycles(150);
+    if (count_replay == replays_before)
+      fail("eight back-to-back fills with four parked loads each gave no replay (merged-sector buffer never full)");
+    $display("buffer full: %0d replays", count_replay - replays_before);
+    drain();
+  endtask
+
+  task automatic case_wakeup_burst(int unsigned age);
+    line_t burst = new_line();
+    line_t steady = new_line();
+    longint first_fill;
+    set_limit(REG_PARK_AGE, age, age);
+    fill_hold_all = 1;
+    for (int k = 0; k < 96; k++)
+      void'(queue_load(burst, 2'(k % 2), random_lanes(), random_offsets(), 2'(urange(4)), 1'b0));
+    wait_accepted_loads(96);
+    clk_cycles(10);
+    hold_all_requests();
+    fill_hold_all = 0;
+    fill_hold_new = 1;
+    first_fill = cycle + 2;
+    release_fill(key_of(burst, 2'd0), first_fill);
+    release_fill(key_of(burst, 2'd1), first_fill + 1);
+    for (int k = 0; k < 24; k++)
+      void'(queue_load(steady, 2'(k % 4), random_lanes(), random_offsets(), 2'd1, 1'b1));
+    ld_ready_low_max = 0;
+    ld_ready_low_run = 0;
+    watch_ready_runs = 1;
+    clk_cycles(140);
+    watch_ready_runs = 0;
+    $display("wakeup burst with PARK_AGE %0d: lsu_ld_ready low for at most %0d cycles", age, ld_ready_low_max);
+    if (ld_ready_low_max > age + 2)
+      fail($sformatf("park write held %0d cycles behind wakeups with PARK_AGE %0d", ld_ready_low_max, age));
+    drain();
+  endtask
+
+  task automatic case_late_stores(int unsigned wait_limit);
+    line_t lines [16];
+    longint first_fill;
+    set_limit(REG_LATE_WAIT, wait_limit, wait_limit);
+    fill_hold_all = 1;
+    foreach (lines[i]) begin
+      lines[i] = new_line();
+      for (int s = 0; s < 4; s++)
+        void'(queue_store(lines[i], 2'(s), 32'h0000_00FF));
+    end
+    clk_cycles(120);
+    if (l2_out.size() != 64)
+      fail($sformatf("late stores: %0d requests, expected 64", l2_out.size()));
+    hold_all_requests();
+    fill_hold_all = 0;
+    first_fill = cycle + 3;
+    for (int i = 0; i < 64; i++)
+      release_fill(key_of(lines[i / 4], 2'(i % 4)), first_fill + i);
+    fill_in_order = 1;
+
+    // a store to a sector one edge after its fill: lookup before the L1 write, too late for the merge
+    for (int i = 1; i < 64; i += 16)
+      void'(queue_store(lines[i / 4], 2'(i % 4), 32'hFF00_0000, first_fill + i + 1));
+    late_latency_max = 0;
+    fill_ready_low_max = 0;
+    fill_ready_low_run = 0;
+    watch_ready_runs = 1;
+    clk_cycles(100);
+    watch_ready_runs = 0;
+    fill_in_order = 0;
+    drain();
+    $display("late stores with LATE_WAIT %0d: latency at most %0d cycles, l2_fill_ready low for at most %0d cycles",
+             wait_limit, late_latency_max, fill_ready_low_max);
+    if (late_latency_max > wait_limit + 10)
+      fail($sformatf("late store took %0d cycles with LATE_WAIT %0d", late_latency_max, wait_limit));
+    if (fill_ready_low_max > 1)
+      fail($sformatf("l2_fill_ready low %0d cycles in a row for late stores", fill_ready_low_max));
+    if (count_late == 0)
+      fail("no late store write in the late-store case");
+  endtask
+
+  task automatic test_limits();
+    fill_delay_min = 4;
+    fill_delay_span = 20;
+    case_all_mshrs();
+    case_all_parked();
+    case_buffer_full(0);
+
+    // long request and fill backpressure under random traffic, with lookups up to LSU_DEPTH old
+    lsu_delay_max = 7;
+    gen_random = 1;
+    gen_lines = 24;
+    clk_cycles(300);
+    req_blocked_until = cycle + 500;
+    clk_cycles(600);
+    fill_gap_pct = 92;
+    clk_cycles(500);
+    fill_gap_pct = 0;
+    gen_random = 0;
+    drain();
+
+    lsu_delay_max = 0;
+    case_wakeup_burst(2);
+    case_wakeup_burst(8);
+    case_late_stores(3);
+    case_late_stores(9);
+
+    // limits written during traffic, with evictions honouring the largest hold written
+    lsu_delay_max = 7;
+    evict_pct = 3;
+    gen_random = 1;
+    gen_lines = 30;
+    for (int k = 0; k < 8; k++) begin
+      int unsigned hold = urange(70);
+      int unsigned limit = urange(40);
+      int unsigned late = urange(16);
+      int unsigned age = urange(16);
+      if (hold > hold_max)
+        hold_max = hold;
+      set_limit(REG_RETIRE_HOLD, hold, hold < HOLD_MIN ? HOLD_MIN : hold);
+      set_limit(REG_MSHR_LIMIT, limit, limit == 0 ? 1 : limit > num_mshr ? num_mshr : limit);
+      set_limit(REG_LATE_WAIT, late, late == 0 ? 1 : late);
+      set_limit(REG_PARK_AGE, age, age == 0 ? 1 : age);
+      clk_cycles(150);
+    end
+    set_limit(REG_RETIRE_HOLD, 3, HOLD_MIN);
+    clk_cycles(200);
+    gen_random = 0;
+    drain();
+
+    // MSHR_LIMIT of 3 once idle: no index at or above it
+    set_limit(REG_MSHR_LIMIT, 3, 3);
+    limit_enforced = 3;
+    gen_random = 1;
+    gen_lines = 12;
+    clk_cycles(600);
+    gen_random = 0;
+    drain();
+    restore_limits();
+    check_counters("after the limits", 1);
+  endtask
+
+  // bist run
+  int unsigned bist_figure = 0;
+
+  task automatic check_bist_pass(logic [31:0] status, string what);
+    if (!status[0] || status[1] || status[10:2] != 0 || status[11] || status[28] || status[31:29] != 0)
+      fail($sformatf("%s: MBIST_STATUS %h (done %b fail %b map %h running %b aborted %b)",
+                     what, status, status[0], status[1], status[10:2], status[11], status[28]));
+    if (status[27:12] == 0 || status[27:12] >= BIST_LIMIT)
+      fail($sformatf("%s: BIST took %0d cycles", what, status[27:12]));
+  endtask
+
+  task automatic run_bist(string what, output logic [31:0] status);
+    bist_start();
+    tap_ir(IR_MBIST_STATUS);
+    bist_wait_done(status, 20);
+    check_bist_pass(status, what);
+    $display("%s: MBIST_STATUS %h, %0d cycles", what, status, status[27:12]);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [63:0] value;
+    tap_reset_tms();
+    check_idcode("after TMS reset");
+    tap_ir(IR_IDCODE);
+    check_idcode("IDCODE instruction");
+    check_bypass(IR_BYPASS);
+    check_bypass(4'b0110);
+    check_bypass(4'b0000);
+
+    // MBIST_CTRL captures the request, low before any start
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(1, 64'h0, value);
+    if (value[0] !== 1'b0)
+      fail("MBIST_CTRL captured a request before any start");
+
+    // a run started under traffic drains the block first
+    lsu_delay_max = 7;
+    gen_random = 1;
+    gen_lines = 48;
+    evict_pct = 6;
+    fill_delay_min = 10;
+    fill_delay_span = 40;
+    clk_cycles(300);
+    bist_watch = 1;
+    bist_low_max = 0;
+    bist_hold_start = -1;
+    bist_sel_start = -1;
+    bist_sel_end = -1;
+    run_bist("BIST under traffic", status);
+    clk_cycles(40);
+    bist_watch = 0;
+    $display("BIST under traffic: readys low from cycle %0d, l2_fill_ready low from %0d to %0d, %0d requests and %0d stores were outstanding",
+             bist_hold_start, bist_sel_start, bist_sel_end, bist_outstanding_requests, bist_outstanding_stores);
+    if (bist_sel_start - bist_hold_start < 8)
+      fail("BIST under traffic found the block idle, so the drain was not exercised");
+    if (status[27:12] < bist_sel_start - bist_hold_start + 1792)
+      fail($sformatf("MBIST_STATUS counts %0d cycles, but the drain alone took %0d cycles before the 1792-cycle march",
+                     status[27:12], bist_sel_start - bist_hold_start));
+    if (bist_low_max < status[27:12] / 2)
+      fail($sformatf("LSU readys low for only %0d cycles around a %0d-cycle BIST run", bist_low_max, status[27:12]));
+    clk_cycles(300);
+    gen_random = 0;
+    evict_pct = 0;
+    drain();
+
+    // a second run on an idle block gives the figure
+    run_bist("BIST on an idle block", status);
+    bist_figure = status[27:12];
+
+    // the march is 1,792 operation cycles, plus a few to start, flush and report
+    if (bist_figure < 1792 || bist_figure > 1850)
+      fail($sformatf("BIST on an idle block took %0d cycles, the specification's march takes 1,792 and a few", bist_figure));
+    $display("FIGURE bist_cycles %0d", bist_figure);
+
+    // the block works normally afterwards
+    gen_random = 1;
+    clk_cycles(400);
+    gen_random = 0;
+    drain();
+    tap_reset_tms();
+    check_idcode("after BIST");
+    check_counters("after BIST");
+  endtask
+
+  // review run
+  // O1: a store at every S2 - F1 offset from -2 to +4
+  task automatic case_store_fill_offsets();
+    for (int offset = -2; offset <= 4; offset++) begin
+      line_t line = new_line();
+      key_t key = key_of(line, 2'd0);
+      int unsigned first;
+      int unsigned probe;
+      longint fill_edge;
+      longint seen_offset;
+      fill_hold_all = 1;
+      first = queue_store(line, 2'd0, 32'h0000_0001);
+      wait_request(key);
+      clk_cycles(6);
+      hold_all_requests();
+      fill_hold_all = 0;
+      fill_edge = cycle + 8;
+      release_fill(key, fill_edge);
+      probe = queue_store(line, 2'd0, 32'h0000_0F00, fill_edge + offset - 1);
+      wait_store(probe);
+      wait_store(first);
+      seen_offset = store_accept_at[probe] - key_fill_edge[key] + 1;
+      if (seen_offset != offset)
+        fail($sformatf("O1: store meant for offset %0d reached offset %0d", offset, seen_offset));
+      $display("O1: offset %0d, store accepted at edge %0d, fill at edge %0d, %s", offset, store_accept_at[probe],
+               key_fill_edge[key], store_how[probe] == MERGED ? "merged" : "late store");
+      if (seen_offset == offset && store_how[probe] != (offset <= 0 ? MERGED : LATE))
+        fail($sformatf("O1: store at S2 - F1 = %0d was %s", offset, store_how[probe] == MERGED ? "merged" : "a late store"));
+      drain();
+    end
+  endtask
+
+  // O2: misses to a line in each cycle around its retirement, against a store that needs its MSHR
+  task automatic case_misses_around_retire();
+    set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
+    set_limit(REG_MSHR_LIMIT, 1, 1);
+    limit_enforced = 1;
+    for (int offset = -4; offset <= 4; offset++) begin
+      line_t line = new_line();
+      line_t other = new_line();
+      int unsigned seq;
+      logic [31:0] tag;
+      longint written;
+      seq = queue_store(line, 2'd0, 32'h0000_FFFF);
+      wait_store(seq);
+      written = line_last_write[line];
+      tag = queue_load(line, 2'd1, random_lanes(), random_offsets(), 2'd2, 1'b0, written + HOLD_MIN + offset);
+      void'(queue_store(other, 2'd2, 32'hFFFF_0000, written + HOLD_MIN + offset));
+      void'(queue_load(line, 2'd3, random_lanes(), random_offsets(), 2'd0, 1'b1, written + HOLD_MIN + 1 + offset));
+      drain();
+      if (!load_how.exists(tag) || load_how[tag] != ANSWERED)
+        fail($sformatf("O2: load at retire offset %0d not answered by the block", offset));
+    end
+    restore_limits();
+  endtask
+
+  // O5: a load parks, a younger store to its bytes is staged before the fill
+  task automatic case_younger_store();
+    line_t line = new_line();
+    key_t key = key_of(line, 2'd0);
+    logic [31:0] tag;
+    int unsigned seq;
+    sector_t data;
+    fill_hold_all = 1;
+    tag = queue_load(line, 2'd0, 32'h1, '0, 2'd2, 1'b0);
+    wait_accepted_loads(1);
+    wait_request(key);
+    seq = queue_store(line, 2'd0, 32'h0000_000F);
+    wait_store_accepted(seq);
+    clk_cycles(6);
+    fill_hold_all = 0;
+    wait_load(tag);
+    data = store_pattern(seq);
+    if (load_data_seen.exists(tag) && load_data_seen[tag][31:0] !== data[31:0])
+      fail($sformatf("O5: parked load returned %h, the younger staged store wrote %h", load_data_seen[tag][31:0], data[31:0]));
+    drain();
+  endtask
+
+  task automatic wait_store_accepted(int unsigned seq, int limit = 2000);
+    longint start = cycle;
+    while (!store_accept_at.exists(seq) && cycle - start < limit)
+      @(posedge clk);
+    if (!store_accept_at.exists(seq))
+      fail($sformatf("store %0d not accepted within %0d cycles", seq, limit));
+  endtask
+
+  // L3, R1 and R4: a store waits in the block behind an MSHR wait
+  // while its line is written and outlives RETIRE_HOLD; a load of its bytes waits for lsu_st_idle
+  task automatic case_store_behind_mshr_wait();
+    line_t line_x = new_line();
+    line_t line_y = new_line();
+    line_t line_z = new_line();
+    key_t key_x = key_of(line_x, 2'd0);
+    int unsigned seq_q;
+    int unsigned seq_p;
+    logic [31:0] tag;
+    longint idle_low_from;
+    set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
+    set_limit(REG_MSHR_LIMIT, 2, 2);
+    limit_enforced = 2;
+    fill_hold_all = 1;
+    void'(queue_store(line_x, 2'd0, 32'h0000_0001));
+    void'(queue_store(line_y, 2'd0, 32'h0000_0001));
+    wait_request(key_x);
+    wait_request(key_of(line_y, 2'd0));
+    hold_all_requests();
+    fill_hold_all = 0;
+    seq_p = queue_store(line_z, 2'd0, 32'h0000_0001);
+    seq_q = queue_store(line_x, 2'd0, 32'h0000_0002);
+    tag = queue_load(line_x, 2'd0, 32'h1, same_offset(5'd0), 2'd1, 1'b0);
+    wait_store_accepted(seq_p);
+    clk_cycles(4);
+    if (!store_accept_at.exists(seq_q))
+      fail("L3: store Q was not accepted behind the store waiting for an MSHR, so the case did not arise");
+    release_fill(key_x, cycle + 2);
+    clk_cycles(HOLD_MIN * 4 + 40);
+    if (store_how.exists(seq_q))
+      fail("L3: store Q finished while the store ahead of it still waited for an MSHR");
+    if (load_how.exists(tag))
+      fail("L3: load of Q's bytes answered before lsu_st_idle confirmed Q");
+    release_fill(key_of(line_y, 2'd0), cycle + 2);
+    wait_store(seq_q);
+    wait_load(tag);
+    drain();
+    restore_limits();
+  endtask
+
+  // R4a: a load held for lsu_st_idle while stores keep coming; the LSU presents no younger store
+  task automatic case_idle_under_store_stream();
+    line_t line = new_line();
+    int unsigned seq;
+    logic [31:0] tag;
+    longint queued;
+    gen_workload = 1;
+    workload_load_pct = 0;
+    clk_cycles(100);
+    seq = queue_store(line, 2'd2, 32'h0000_0F0F);
+    tag = queue_load(line, 2'd2, 32'h1, {32{5'd8}}, 2'd2, 1'b0);
+    queued = cycle;
+    wait_load(tag, 400);
+    if (load_done_at.exists(tag) && load_done_at[tag] - queued > 120)
+      fail($sformatf("R4a: load held for lsu_st_idle took %0d cycles under a store stream", load_done_at[tag] - queued));
+    clk_cycles(50);
+    gen_workload = 0;
+    workload_load_pct = 45;
+    drain();
+  endtask
+
+  // R2: a store and a load on one new line, together and while waiting for an MSHR
+  task automatic case_shared_allocation();
+    line_t line = new_line();
+    line_t busy = new_line();
+    logic [31:0] tag;
+    int unsigned seq;
+    longint edge_at = cycle + 6;
+    seq = queue_store(line, 2'd0, 32'h0000_00F0, edge_at);
+    tag = queue_load(line, 2'd0, 32'hFFFF_FFFF, same_offset(5'd20), 2'd2, 1'b0, edge_at);
+    wait_store_accepted(seq);
+    drain();
+    if (store_accept_at[seq] != edge_at || !ld_accept_edge.exists(tag) || ld_accept_edge[tag] != edge_at)
+      fail("R2: the store and the load on one new line were not accepted at the same edge");
+
+    set_limit(REG_MSHR_LIMIT, 1, 1);
+    limit_enforced = 1;
+    fill_hold_all = 1;
+    void'(queue_store(busy, 2'd0, 32'h1));
+    wait_request(key_of(busy, 2'd0));
+    hold_all_requests();
+    fill_hold_all = 0;
+    line = new_line();
+    void'(queue_store(line, 2'd1, 32'hF));
+    void'(queue_load(line, 2'd1, 32'h3, random_offsets(), 2'd1, 1'b1, cycle + 3));
+    void'(queue_load(line, 2'd2, 32'h3, random_offsets(), 2'd1, 1'b1, cycle + 4));
+    clk_cycles(30);
+    release_fill(key_of(busy, 2'd0), cycle + 2);
+    drain();
+    restore_limits();
+  endtask
+
+  // R3: L1 evicts A.0 once the hold has run while A.1 is still outstanding
+  task automatic case_evicted_live_line();
+    line_t line = new_line();
+    key_t key0 = key_of(line, 2'd0);
+    key_t key1 = key_of(line, 2'd1);
+    int unsigned seq;
+    logic [31:0] tag;
+    longint written;
+    set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
+    fill_hold_all = 1;
+    void'(queue_store(line, 2'd0, 32'h0000_0003));
+    void'(queue_store(line, 2'd1, 32'h0000_0003));
+    wait_request(key0);
+    wait_request(key1);
+    hold_all_requests();
+    fill_hold_all = 0;
+    release_fill(key0, cycle + 2);
+    while (!l1_holds(key0))
+      @(posedge clk);
+    written = line_last_write[line];
+    until_cycle(written + HOLD_MIN + 1);
+    l1_evict(key0);
+    tag = queue_load(line, 2'd0, 32'hFFFF_FFFF, random_offsets(), 2'd2, 1'b0);
+    seq = queue_store(line, 2'd0, 32'h0000_0F00, cycle + 6);
+    wait_load(tag, 400);
+    wait_store(seq, 400);
+    if (load_done_at.exists(tag) && load_done_at[tag] > written + HOLD_MIN + 60)
+      fail($sformatf("R3: load of the evicted sector answered %0d cycles after the line's last write",
+                     load_done_at[tag] - written));
+    release_fill(key1, cycle + 2);
+    drain();
+    restore_limits();
+  endtask
+
+  // A load parked on A.0 keeps line A's MSHR while L1, once the hold has run, evicts A.1; a store
+  // that then misses on A.1 must fetch it again (interface, Eviction)
+  task automatic case_eviction_with_parked_load();
+    line_t line = new_line();
+    key_t key0 = key_of(line, 2'd0);
+    key_t key1 = key_of(line, 2'd1);
+    int unsigned seq;
+    logic [31:0] tag;
+    longint written;
+    set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
+    seq = queue_store(line, 2'd1, 32'h0000_0001);
+    wait_store(seq);
+    written = line_last_write[line];
+    fill_hold_all = 1;
+    tag = queue_load(line, 2'd0, 32'h1, '0, 2'd2, 1'b0);
+    wait_accepted_loads(1);
+    wait_request(key0);
+    hold_all_requests();
+    fill_hold_all = 0;
+    until_cycle(written + HOLD_MIN + 2);
+    if (line_last_write[line] != written)
+      fail("eviction case: line written again before the eviction");
+    l1_evict(key1);
+    seq = queue_store(line, 2'd1, 32'h0000_0002);
+    wait_store_accepted(seq);
+    clk_cycles(20);
+    release_fill(key0, cycle + 2);
+    wait_load(tag);
+    drain();
+    if (store_how.exists(seq) && store_how[seq] != MERGED)
+      fail("eviction case: the store after the eviction did not fetch its sector again");
+    restore_limits();
+  endtask
+
+  // L4: rst_n alone with a stray fill presented at release
+  task automatic case_reset_stray();
+    gen_random = 1;
+    gen_lines = 16;
+    clk_cycles(200);
+    core_reset_case(6, "L4 rst_n");
+    gen_random = 0;
+    drain();
+    check_counters("after L4");
+    if (count_stray != 1)
+      fail($sformatf("L4: %0d stray fills counted", count_stray));
+  endtask
+
+  // L5 and R6: resets around BIST
+  task automatic case_resets_around_bist();
+    logic [31:0] status;
+    int unsigned seq;
+
+    // rst_n during a run: reported as aborted, and a new start works
+    tap_reset_tms();
+    bist_start();
+    $display("L5: BIST start request raised by Update-DR before cycle %0d", cycle);
+    clk_cycles(300);
+    if (lsu_st_ready || l2_fill_ready)
+      fail("L5: the BIST run had not started when rst_n was to be asserted");
+    core_reset(8);
+    check_readys_within(4, "rst_n during BIST");
+    tap_ir(IR_MBIST_STATUS);
+    bist_wait_done(status, 10);
+    if (!status[0] || !status[1] || !status[28] || status[27:12] != 0) begin
+      logic [63:0] request;
+      tap_ir(IR_MBIST_CTRL);
+      tap_dr(1, 64'h1, request);
+      fail($sformatf("L5: run cut by rst_n reads %h, expected done, fail and aborted with 0 cycles (start request captured as %b)",
+                     status, request[0]));
+    end
+    run_bist("BIST after an aborted run", status);
+
+    // trst_n drops any request left high, so the next part starts clean
+    @(negedge tck);
+    trst_n = 0;
+    @(negedge tck);
+    trst_n = 1;
+    tap_idle();
+    clk_cycles(3000);
+
+    // trst_n during a run: it completes and its status stays readable
+    bist_start();
+    clk_cycles(200);
+    if (lsu_st_ready || l2_fill_ready)
+      fail("L5: the BIST run had not started when trst_n was to be asserted");
+    @(negedge tck);
+    trst_n = 0;
+    @(negedge tck);
+    trst_n = 1;
+    tap_idle();
+    clk_cycles(2000);
+    tap_ir(IR_MBIST_STATUS);
+    bist_status(status);
+    check_bist_pass(status, "run through trst_n");
+
+    // neither reset alone starts a run: the first access after first_fill is taken
+    core_reset(5);
+    seq = queue_store(new_line(), 2'd3, 32'hFFFF_FFFF);
+    check_readys_within(4, "rst_n after BIST");
+    clk_cycles(20);
+    if (!lsu_st_ready || !lsu_ld_ready)
+      fail("L5: readys low after rst_n alone following a BIST run");
+    wait_store(seq);
+    @(negedge tck);
+    trst_n = 0;
+    @(negedge tck);
+    trst_n = 1;
+    tap_idle();
+    repeat (4) @(posedge tck);
+    clk_cycles(20);
+    if (!lsu_st_ready || !lsu_ld_ready)
+      fail("L5: readys low after trst_n alone following a BIST run");
+    drain();
+  endtask
+
+  // lane alignment cases computed by the reference model
+  logic [1807:0] lane_cases [32];
+
+  task automatic case_lane_alignment();
+    $readmemh("tests/cases/lane_cases.hex", lane_cases);
+    for (int i = 0; i < 32; i++) begin
+      logic [1807:0] record = lane_cases[i];
+      line_t line = record[1805:1765];
+      logic [1:0] sector = record[1764:1763];
+      key_t key = key_of(line, sector);
+      int unsigned seq;
+      logic [31:0] tag;
+      if (line != 41'h1A000 + 41'(i)) begin
+        fail($sformatf("lane case %0d not read from tests/cases/lane_cases.hex", i));
+        return;
+      end
+      fill_hold_all = 1;
+      seq = queue_store_data(line, sector, record[1730:1475], record[1762:1731]);
+      tag = queue_load(line, sector, record[1474:1443], record[1442:1283], record[1282:1281], record[1280]);
+      wait_store_accepted(seq);
+      wait_accepted_loads(1);
+      fill_hold_all = 0;
+      wait_load(tag);
+      if (load_how.exists(tag) && load_how[tag] != ANSWERED)
+        fail($sformatf("lane case %0d: load not answered by the block", i));
+      else if (load_data_seen.exists(tag) && load_data_seen[tag] !== record[1023:0])
+        fail($sformatf("lane case %0d: answered %h, the reference model gives %h", i, load_data_seen[tag], record[1023:0]));
+      if (l1_holds(key) && l1_data[key] !== record[1279:1024])
+        fail($sformatf("lane case %0d: merged sector %h, the reference model gives %h", i, l1_data[key], record[1279:1024]));
+      drain();
+    end
+  endtask
+
+  task automatic test_review();
+    fill_delay_min = 4;
+    fill_delay_span = 12;
+    case_lane_alignment();
+    case_store_fill_offsets();
+    case_misses_around_retire();
+    case_buffer_full(1);
+    case_younger_store();
+    case_store_behind_mshr_wait();
+    case_idle_under_store_stream();
+    case_shared_allocation();
+    case_evicted_live_line();
+    case_eviction_with_parked_load();
+    case_reset_stray();
+    case_resets_around_bist();
+    check_counters("after the review cases");
+  endtask
