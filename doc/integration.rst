@@ -48,9 +48,10 @@ The block relies on these rules, which the interface document states in full:
   when ``lsu_st_ready`` or ``lsu_ld_ready`` has held it back longer.
 * The LSU holds a later access of one warp to bytes of a store still pending in the block until it
   sees ``lsu_st_idle`` high.
-* L1 keeps a sector that ``l1_wr_*`` wrote for at least ``RETIRE_HOLD`` core cycles after the
-  write. A fill write to a sector that L1 still holds valid updates only the bytes under
-  ``l1_wr_dirty``.
+* L1 keeps every sector of a line until ``RETIRE_HOLD`` core cycles have passed since the last
+  ``l1_wr_*`` write to any sector of that line. A fill write to a sector that L1 still holds valid
+  updates only the bytes under ``l1_wr_dirty``, because the block may request a sector again while
+  L1 still has it.
 * The texture bus owner budgets exactly two core cycles from ``tex_in`` to ``tex_out``, with
   425 ps of input and output delay at either end.
 
@@ -97,6 +98,8 @@ write masks of the five masked SRAMs. It is started and read through the TAP.
 4. Bit 1 is 1 when any macro failed. Bits [10:2] are the failing-macro map (0 to 3 staging data,
    4 staging mask, 5 to 8 parked loads), and bits [27:12] the cycle count.
 5. The TAP drops the request by itself once it sees done. Another run starts from step 2.
+   A core reset during a run ends it: the status then reads ``0x10000003`` (done, fail and aborted
+   in bit 28, with an empty map), and the next start runs a full test.
 
 The SRAM contents are undefined after a run. The block is idle and every MSHR is free, so nothing
 reads them before it is written again.

@@ -3,14 +3,16 @@ Sebastopol-MSHR specification
 =============================
 
 Sebastopol-MSHR is the sectored L1 miss coalescer of one GPU compute unit.
-It tracks up to 32 missing 128-byte lines as four 32-byte sectors each,
-merges misses to the same line by address match and asks L2 for the missing
-sectors. Stores that miss are written straight into staging memory under
-their byte mask. When a sector comes back from L2 it is merged byte by byte
-with the staged bytes, written into the L1 data array, and used to answer the
-loads that were parked on it. The block is built in ASAP7 for 1.06 GHz at the
-slow corner (SS, 0.63 V, 100 C) as one flat block of about 50,000 cells and
-nine SRAMs.
+It tracks up to ``NUM_MSHR`` missing 128-byte lines as four 32-byte sectors
+each, merges misses to the same line by address match and asks L2 for the
+missing sectors. Stores that miss are written straight into staging memory
+under their byte mask. When a sector comes back from L2 it is merged byte by
+byte with the staged bytes, written into the L1 data array, and used to
+answer the loads that were parked on it. The block is built in ASAP7 for
+1.06 GHz at the slow corner (SS, 0.63 V, 100 C) as one flat block with nine
+SRAMs. It was planned at about 50,000 cells with 32 MSHRs. Trial synthesis
+gave far more (see Size), so it is built with ``NUM_MSHR`` = 24, the accepted
+size nearest the planned cell count.
 
 What the block shows at its ports and registers, with the outcome of every
 collision, is given in the interface document. This document explains how
@@ -33,7 +35,8 @@ State      Meaning
 idle       Nothing outstanding. A miss to it sends a request to L2
 requested  A request is outstanding. Stores are staged and loads park
 closed     The fill has read staging (F1). Stores go to L1 after the fill
-merged     The fill has been merged (F3) and goes to L1. Loads get a replay
+merged     The fill has been merged (F3) and goes to L1. Loads get a replay,
+           and stores go to L1 after it while enough of the line's hold is left
 ========== ====================================================================
 
 A store to a requested sector writes its bytes into staging. A load to a
@@ -45,9 +48,9 @@ network onto the 1,024-bit writeback port. A merged sector returns to idle
 once none of its sectors is requested and nothing in the block still refers
 to it.
 
-``NUM_MSHR`` (32, with 24 to 32 accepted after trial synthesis) is the only
-size parameter. It scales the MSHR file and the MSHR-indexed state. The
-per-cycle datapaths do not depend on it.
+``NUM_MSHR`` (24 as built, 24 to 32 accepted) is the only size parameter. It
+scales the MSHR file and the MSHR-indexed state. The per-cycle datapaths do
+not depend on it, and the 5-bit ``l2_req_id`` covers every accepted size.
 
 Units
 =====
@@ -58,16 +61,17 @@ per file.
 ======================= ==========================================================================
 Unit                    Contents
 ======================= ==========================================================================
-``mshr_file``           ``NUM_MSHR`` entries (line, sector states, staged flags, hold counter),
-                        two lookups per cycle, one allocation per cycle, the retire candidate
-``store_path``          Port register and skid (S0), lookup (S1), staging write or late hand-off (S2)
-``load_path``           Port register and skid (L0), lookup (L1), park or replay (L2)
+``mshr_file``           ``NUM_MSHR`` entries (line, sector states, staged flags, hold counter and
+                        its flags), two lookups per cycle, one allocation per cycle, the retire
+                        candidate
+``store_path``          Port register (S1) with a one-entry skid, staging write or late hand-off (S2)
+``load_path``           Port register (L1) with a one-entry skid, park or replay (L2)
 ``miss_request``        One pending bit per (MSHR, sector), round-robin picker, ``l2_req_*`` register
-``fill_merge``          F0 to F3, byte merge with store forwarding, merged-sector buffer
+``fill_merge``          F1 to F3, byte merge with store forwarding, merged-sector buffer
 ``park_table``          128 entries in flops (valid, ready, MSHR, sector, buffer reference), free
-                        list, wakeup compare, 128-way round-robin picker, parked-load port
+                        search, wakeup compare, 128-way round-robin picker, parked-load port
 ``writeback_align``     Lane byte rotator, extension, ``lsu_wb_*`` register
-``l1_write_arb``        Merged fills first, two-entry late-store queue, ``l1_wr_*`` register
+``l1_write_arb``        Merged fills first, one late-store register, ``l1_wr_*`` register
 ``tex_pipe``            The two pass-through stages of the texture bus
 ``apb_regs``            Limit registers (pclk), counters and snapshot, the crossings
 ``jtag_tap``            IEEE 1149.1 TAP (tck)
@@ -83,27 +87,30 @@ Pipelines
 Store
 -----
 
-* S0 is the port register with a one-entry skid, so ``lsu_st_ready`` comes
-  from a flop and falls only when the skid is full.
-* S1 compares the line against every MSHR and against the allocation made in
-  the same cycle.
+* S1 is the port register. Its line is compared straight from the register
+  against every MSHR and against the allocation made in the same cycle. A
+  one-entry skid takes a store that arrives while S1 cannot move, so
+  ``lsu_st_ready`` comes from a flop and falls only when the skid is full.
 * S2 reads the sector's state and acts: it allocates or joins an MSHR,
   requests an idle sector and writes staging, or hands a late store to
   ``l1_write_arb``.
 
-The four staging data SRAMs are written under a 64-bit bit mask made from the
-store's byte mask, SRAM ``k`` taking bytes ``8k`` to ``8k+7`` of the sector.
-The mask SRAM row holds the valid and dirty byte masks of the sector. The
-first store to a sector after it is requested writes the whole mask row,
+A store accepted at edge n is in S2 in cycle n+1 and writes staging at edge
+n+2. The four staging data SRAMs are written under a 64-bit bit mask made
+from the store's byte mask, SRAM ``k`` taking bytes ``8k`` to ``8k+7`` of the
+sector. The mask SRAM row holds the valid and dirty byte masks of the sector.
+The first store to a sector after it is requested writes the whole mask row,
 which clears what an earlier use of the row left behind. Later stores write
 only their own mask bits. We therefore never read the mask row before a write
 and never need a clear cycle. The row is believed only where the sector's
 staged flag (a flop in ``mshr_file``) is set.
 
-A store whose sector is closed or merged when it reaches S2 becomes a late
-store. It goes into the two-entry late-store queue and is written with its
-own mask as byte enable and dirty mask, always after the fill's write of that
-sector. S2 stalls while the queue is full.
+A store whose sector is closed when it reaches S2, or merged with enough of
+the line's hold left (see Retire), becomes a late store. It moves into the
+one late-store register of ``l1_write_arb`` and is written with its own mask
+as byte enable and dirty mask, always after the fill's write of that sector.
+S2 stalls while that register is full and reads the sector state again in
+every cycle it waits.
 
 A store in S2 that needs a new MSHR and finds none waits there. If the load
 path allocates the same line while it waits, the store joins that MSHR in
@@ -113,8 +120,9 @@ and a load that miss on the same new line together share one MSHR.
 Load
 ----
 
-* L0 is the port register with a one-entry skid.
-* L1 compares the line against every MSHR and the allocation of the cycle.
+* L1 is the port register with a one-entry skid, and its line is compared
+  straight from the register against every MSHR and the allocation of the
+  cycle.
 * L2 is a holding register. It reads the sector's state in every cycle it
   waits, allocates or joins an MSHR, requests an idle sector and parks, or
   sends a replay when the sector is merged.
@@ -122,42 +130,48 @@ Load
 A park writes the parked record into the four parked-load SRAMs at a free
 entry's index. It needs the SRAM port, which wakeup reads take first, and a
 park that has lost the port ``PARK_AGE`` cycles in a row stops the picker for
-one cycle. A replay needs the writeback register, which woken loads take
-first. While L2 waits, L0 and L1 stall behind it and ``lsu_ld_ready`` falls
-once the skid is full.
+one cycle. The park decision uses a registered flag that promises a free
+entry, because the 128-entry free search is too slow to stall the load
+pipeline in the same cycle. A replay needs the writeback register, which
+woken loads take first. While L2 waits, L1 stalls behind it and
+``lsu_ld_ready`` falls once the skid is full.
 
 Because L2 rereads the state, a load whose sector becomes merged while it
 waits is replayed rather than parked. A load that parks in the update cycle
 itself is set ready at once (the bypass into its ready flop), so no load can
-park just after its wakeup and wait forever.
+park just after its wakeup and wait forever. A load of a sector that a store
+has requested again (see Retire) is replayed until that second fill merges.
 
 Fill
 ----
 
-* F0 holds the fill in the port register.
-* F1 checks that the sector is requested, closes it, and reads row
-  {MSHR, sector} of the five staging SRAMs through the collars. A store
-  staged in this cycle to the same row is captured for forwarding.
-* F2 merges byte by byte: a forwarded store first, then the staged bytes
-  under the valid mask, then the fill. The fill also takes a merged-sector
-  buffer entry here when its MSHR has a parked load and an entry is free.
+* F1 is the port register. It checks that the sector is requested, closes
+  it, and sends row {MSHR, sector} to the five staging SRAMs through the
+  collars. It also compares the row of the store in S2, read from the S2
+  flops, and lays that store's bytes over the fill data on their way into
+  the F2 register.
+* F2 takes the staging data from the SRAMs and merges byte by byte: the
+  staged bytes under the valid mask over the fill, except where a forwarded
+  store already is. The fill also takes a merged-sector buffer entry here
+  when its MSHR has a parked load and an entry is free.
 * F3 holds the merged sector, sets the sector to merged, wakes the parked
   loads and writes the buffer entry.
 * F4 is the ``l1_wr_*`` register at the east edge.
 
-A fill accepted at edge n leaves on ``l1_wr_*`` in cycle n+4, against a limit
-of 5. Fills never wait for wakeups or for the merged-sector buffer, so
-``l2_fill_ready`` depends on neither. Loads woken by a fill without a buffer
-entry are answered with replays. A fill for a sector that is not requested is
-accepted, dropped and counted.
+A fill accepted at edge m is in F1 in cycle m and leaves on ``l1_wr_*`` in
+cycle m+3, against a limit of 5. Fills never wait for wakeups or for the
+merged-sector buffer, so ``l2_fill_ready`` depends on neither. Loads woken by
+a fill without a buffer entry are answered with replays. A fill for a sector
+that is not requested is accepted, dropped and counted. Its id is checked
+against every entry, so an id of ``NUM_MSHR`` or more is stray as well.
 
 Forwarding covers the one cycle in which a staging write and the fill's read
-meet. Take a fill accepted at edge 10. It reads staging in cycle 11 and the
-sector is closed from edge 12. A store whose S2 is in cycle 11 still sees the
-sector requested and writes staging at edge 12, the same edge that samples
-the read address, so the register file returns the old row and the merge
-takes the store's bytes from the forwarding register. A store whose S2 is in
-cycle 12 sees the sector closed and becomes a late store.
+meet. Take a fill accepted at edge 10. It is in F1 in cycle 10 and the sector
+is closed from edge 11. A store whose S2 is in cycle 10 still sees the sector
+requested and writes staging at edge 11, the same edge that samples the read
+address, so the register file returns the old row and the merge takes the
+store's bytes from the F2 register. A store whose S2 is in cycle 11 sees the
+sector closed and becomes a late store.
 
 Wakeup and pick
 ---------------
@@ -169,7 +183,7 @@ entry, frees it and registers its index, and that loop of ready, grant and
 clear is the only one-cycle loop of the block. The index then reads the four
 parked-load SRAMs, and ``writeback_align`` rotates each lane's bytes out of
 the merged-sector buffer, extends them and registers them for ``lsu_wb_*``.
-A load woken by a fill accepted at edge n leaves in cycle n+7 at the
+A load woken by a fill accepted at edge m leaves in cycle m+6 at the
 earliest.
 
 Splitting compare and pick over two cycles costs one cycle of load latency
@@ -179,36 +193,68 @@ free again once no ready entry refers to it.
 Retire
 ------
 
-Each MSHR has a hold counter, loaded with ``RETIRE_HOLD`` at allocation, at
-every L1 write of its line, and in every cycle a late store to it waits in
-the queue. An entry whose counter has run out and which has no parked load is
-eligible. One eligible entry per cycle is chosen in round-robin order, and
-in the next cycle its line is compared with every accepted request still in
-the block (skid, S0, S1 and S2 of stores, skid, L0, L1 and L2 of loads).
-When none matches, the entry retires if no sector is requested or closed, and
-otherwise returns its merged sectors to idle.
+Each MSHR has an 8-bit hold counter. It is loaded with ``RETIRE_HOLD`` at
+allocation and in the cycle before every L1 write of its line (the F3 cycle
+of a fill, or the cycle a late store leaves its register), so it reads
+``RETIRE_HOLD`` in the write cycle and then counts down to 0. A late store
+that waits for the L1 port does not reload it. Instead, the entry cannot
+retire and its merged sectors cannot return to idle while the late store
+waits.
+
+An entry is eligible when its counter is 0, no late store for it waits, and
+it has a merged sector or nothing outstanding. One eligible entry per cycle
+is chosen in round-robin order and its line is read in that cycle. In the
+next cycle the line is compared with the six registers that hold accepted
+requests ahead of their lookup result: the skid, S1 and S2 of stores, and
+the skid, L1 and L2 of loads. When none matches, the entry retires if no
+sector is requested or closed, and otherwise returns its merged sectors to
+idle.
+
+Parked loads are not checked. A load parks only on a requested or closed
+sector, which keeps the entry, and once that sector merges every load on it
+is woken and needs only its buffer entry. The retire and the return to idle
+therefore never wait for woken loads to be picked.
 
 These rules exist because the LSU looked the miss up in L1 some cycles before
 it reached us. A miss presented within ``LSU_DEPTH`` = 8 cycles of its lookup
-still finds its MSHR, because ``RETIRE_HOLD`` is at least 16, and so never
-refetches a sector that L1 already holds dirty. A miss that waits inside the
-block keeps the MSHR through the compare.
+still finds its MSHR, because ``RETIRE_HOLD`` is at least 32. A miss that
+waits inside the block keeps the MSHR through the compare.
 
 Retries of a load that L1 has lost can keep matching a line and block it. An
-entry found blocked eight times therefore drops both LSU readys until it has
-acted. The requests in the block then drain, and the next miss finds the
-sector idle and requests it again.
+entry found blocked more than eight times therefore drops both LSU readys
+until it has acted or is no longer eligible. The requests in the block then
+drain, and the next miss finds the sector idle and requests it again.
+
+A store to a merged sector must not be written late after L1 has dropped the
+sector. L1 keeps every sector of a line for ``RETIRE_HOLD`` cycles after the
+line's last L1 write, and a late store reaches ``l1_wr_*`` at most
+``LATE_WAIT`` + 6 cycles after it leaves S2 (see L1 write). Each entry
+therefore keeps a window flag, set one cycle ahead while the counter is at
+least ``LATE_WAIT`` + 6, and a kept flag per sector, set when the sector
+merges and cleared when the counter reaches 0. A store in S2 treats a merged
+sector whose flags are not both set as idle. It requests the sector again and
+is staged with a full mask row. The sector is marked as renewed until that
+fill merges, and meanwhile loads of it are replayed and ``lsu_st_idle`` stays
+low, because L1 may still hold the sector without the staged bytes. The
+second fill is written with ``l1_wr_fill`` = 1, and L1 takes only its dirty
+bytes if it still holds the sector. The interface document, section
+Retirement and the L1 line, gives the rule as a table.
+
+``RETIRE_HOLD`` resets to 64 and has a hardware minimum of 32. The minimum
+covers the longest late-store reach (``LATE_WAIT`` of 15 and 6 cycles more,
+21 cycles), so a store that arrives just after its sector's fill is always a
+late store, and it stays well above ``LSU_DEPTH``.
 
 L1 write
 --------
 
-``l1_write_arb`` gives the port to merged fills first, and late stores take
-cycles without a fill in F3. When the oldest late store has waited
+``l1_write_arb`` gives the port to merged fills first, and a late store
+takes the first cycle without a fill in F3. When the late store has waited
 ``LATE_WAIT`` cycles, ``l2_fill_ready`` drops for one cycle, and the bubble
 reaches F3 four cycles later, where the late store takes it. A new request is
-made only after that slot has passed. The head of the queue therefore waits
-at most about ``LATE_WAIT`` + 5 cycles, while fills lose at most one cycle in
-``LATE_WAIT`` + 5 under sustained late stores.
+made only after that slot has passed. A late store therefore reaches
+``l1_wr_*`` at most ``LATE_WAIT`` + 6 cycles after it leaves S2, and fills
+lose at most one cycle in ``LATE_WAIT`` + 5 under sustained late stores.
 
 Memories
 ========
@@ -227,6 +273,9 @@ Staging masks   ``fakeregfile_128x64``             1     {MSHR, sector} valid [3
 Parked loads    ``fakeram7_128x64`` (1RW,          4     parked index   Lane group ``k`` (lanes ``8k``
                 16.72 x 21.6 um)                                        to ``8k+7``), table below
 =============== ================================== ===== ============== ===============================
+
+With 24 MSHRs the staging SRAMs use rows 0 to 95. A stray fill with a larger
+id reads one of the upper rows, and its data is dropped.
 
 A parked record is 227 bits (lane valid 32, offsets 160, size 2, signed 1,
 tag 32), spread so that each SRAM holds the lanes it serves:
@@ -298,6 +347,10 @@ together with the resets of the LSU and L2 ports that face the block,
 because both sides forget outstanding requests. The interface document
 lists what each reset alone does.
 
+All APB outputs are pclk flops. ``apb_prdata`` and ``apb_pslverr`` are loaded
+in the setup phase and in access cycles before the last, so zero wait states
+are kept, and ``apb_pslverr`` is cleared after the last cycle of a transfer.
+
 ============ ============= =========== =================================== ========================================
 Mode         ``test_mode`` ``scan_en`` Clocks                              Timed
 ============ ============= =========== =================================== ========================================
@@ -316,12 +369,11 @@ Scan
 
 Every flop but those named above is a scan flop. The chains are stitched
 after global placement, by the project's own script on the database,
-because the stock scan replacement fails on ASAP7. There are 16 chains of
-about 870 flops each (the estimate below), ordered by placement, with
-lengths within 1% of one another. A lockup latch (``DLLx1``) sits wherever a
-chain passes from one clock domain to another. ASAP7's ``SDFH`` scan flop has
-only an inverted output, so the chains invert at every stage, and the shift
-test expects that.
+because the stock scan replacement fails on ASAP7. There are 16 chains,
+ordered by placement, with lengths within 1% of one another. A lockup latch
+(``DLLx1``) sits wherever a chain passes from one clock domain to another.
+ASAP7's ``SDFH`` scan flop has only an inverted output, so the chains invert
+at every stage, and the shift test expects that.
 
 Memory BIST
 -----------
@@ -349,21 +401,26 @@ back after each, so a write enable stuck on or off in any bit of any of the
 five masked macros fails. This matters most for the four staging data SRAMs,
 whose byte masks carry every partial store.
 
-On a start request the block holds ``lsu_st_ready`` and ``lsu_ld_ready`` low,
-keeps taking fills until every MSHR has retired and every pipeline is empty,
-then the engine takes the collars and ``l2_fill_ready`` stays low. The run
-takes 1,792 operation cycles plus a few to start, flush the read pipeline
-and report. The macro contents are
-undefined afterwards. That is harmless because the staged flags and the
+On a start request the block holds ``lsu_st_ready`` and ``lsu_ld_ready`` low
+and keeps taking fills until every MSHR has retired and every pipeline is
+empty. ``l2_fill_ready`` falls as soon as the drained block is idle, the
+engine takes the collars, and the fill port stays closed until the start
+request has fallen again after the run. The run takes 1,792 operation cycles
+plus a few to start, flush the read pipeline and report. The macro contents
+are undefined afterwards. That is harmless because the staged flags and the
 parked-entry valid bits live in flops and qualify every row that is read.
 
 The start request is a four-phase handshake, held high by the TAP (a flop
 with asynchronous ``trst_n``) until the core's acknowledge comes back. The
 core leaves reset waiting for the request to be low, so a reset of either
-side alone never starts a run. When the core leaves reset and finds the
-request still high, it runs nothing and reports the run as aborted (done,
-fail and aborted set, an empty macro map and a cycle count of 0), which lets
-the TAP drop the request and complete the handshake.
+side alone never starts a run. The core's synchronizer shows the TAP's real
+level from the second ``clk`` edge after the core's reset is released. If the
+request is high then and has not been seen low since, the engine runs
+nothing. It raises done and the acknowledge at once, with fail set, an empty
+macro map and a cycle count of 0, and it leaves the LSU ports open. The TAP
+drops the request as after any run. A run that finds a fault always names a
+macro, so the TAP shows fail with an empty map as the aborted bit
+(MBIST_STATUS bit 28), and no new signal crosses from ``clk`` to ``tck``.
 
 TAP
 ---
@@ -376,11 +433,16 @@ Floorplan
 =========
 
 The core is a rectangle of 1.6:1 with the long edges north and south, sized
-from the scan netlist's cell area and the nine macros at 46% utilization.
-The utilization is low because the 576-bit pass-through bus is wire-bound.
-At the estimate of about 7,500 um\ :sup:`2` of cells and 2,849 um\ :sup:`2` of
-macros (5 x 280.9 plus 4 x 361.2) the core is about 22,500 um\ :sup:`2`, or
-190 x 119 um. The first synthesis sets the real figure.
+by the flow from the scan netlist's cell area and the nine macros at 46%
+utilization. The utilization is low because the 576-bit pass-through bus is
+wire-bound. The plan's estimate of about 7,500 um\ :sup:`2` of cells and
+2,849 um\ :sup:`2` of macros (5 x 280.9 plus 4 x 361.2) gave a core of about
+22,500 um\ :sup:`2`, or 190 x 119 um. Trial synthesis found far more cells
+than that estimate (see Size), so the real core is larger, and its size is
+recorded with the first floorplan run in the run records.
+
+Synthesis and repair may use SLVT cells, but SLVT must stay within 28% of
+cells, the specification's limit. Flops and clock buffers take LVT.
 
 ::
 
@@ -412,13 +474,15 @@ Pins
 ----
 
 Pins on the north and south edges use the vertical layers, and pins on the
-east and west edges the horizontal ones. Each pin takes two tracks.
+east and west edges the horizontal ones. Each pin takes two tracks. The
+spans are fractions of the core's edges, so the table gives them for the
+plan's 190 x 119 um core, and a larger core only adds slots.
 
 ========== ======= ======================================== ===== ========================= =====
 Edge       Layer   Ports                                    Pins  Span and pitch            Slots
 ========== ======= ======================================== ===== ========================= =====
 North      M5      ``lsu_wb_*``                             1,090 190 um, 48 nm             1,979
-North      M7      ``lsu_st_*``, ``lsu_ld_*``               607   middle 95 um, 64 nm       742
+North      M7      ``lsu_st_*``, ``lsu_ld_*``               606   middle 95 um, 64 nm       742
 South      M5      ``l2_req_*``, ``l2_fill_*``              315   190 um, 48 nm             1,979
 East       M4, M6  ``tex_in``                               576   upper 59.5 um             1,085
 East       M4, M6  ``l1_wr_*``                              365   lower 52 um               948
@@ -452,8 +516,8 @@ M8, M9    VDD and VSS pairs, 1.6 um, aligned with the bump grid        10 um
 ========= ============================================================ ============
 
 The straps on M5 to M7 take about 6%, 12% and 15% of those layers' tracks,
-and they shorten the path from the M8 and M9 straps down to the rails. The SRAMs take power on
-their M4 bars from the M5 straps that cross them.
+and they shorten the path from the M8 and M9 straps down to the rails. The
+SRAMs take power on their M4 bars from the M5 straps that cross them.
 
 The bumps are taken as a 50 um array over the block with VDD and VSS
 alternating in a checkerboard, so each rail's nearest bump is about 71 um
@@ -520,36 +584,39 @@ Datapath cycles
 ========================== ==================================================== ===========
 Path                       Content                                              Estimate
 ========================== ==================================================== ===========
-F1, staging read address   F0 register, row select, collar multiplexer, 50 ps   about 300 ps
+F1, staging read address   F1 register, row select, collar multiplexer, 50 ps   about 300 ps
                            macro setup
-F2, merge                  240 ps access, collar, byte merge and forwarding     about 540 ps
-                           multiplexers, wire across the staging bank
+F2, merge                  240 ps access, byte merge under the valid mask,      below 540 ps
+                           wire across the staging bank
 F3, wakeup compare         7-bit broadcast to 128 comparators, set ready flops  about 450 ps
 F3+1, pick                 ready, 128-way round-robin grant, clear and index    about 600 ps
 F3+3, alignment            240 ps access, buffer select, five-stage byte        about 550 ps
                            rotator, extension, wire to the north register
 ========================== ==================================================== ===========
 
-All fit in 737 ps. The SRAM figures rest on the typical-only view and are
+All fit in 737 ps. The forwarding multiplexer sits in F1, beside the short
+address path, so F2 keeps only the merge (the earlier estimate of 540 ps
+included both). The SRAM figures rest on the typical-only view and are
 estimates. Doing the compare and the pick in one cycle, as first planned,
 would take about 1,030 ps, which is why they are split.
 
 Fill latency
 ------------
 
-A fill is accepted at edge n, is in F1 in cycle n+1 and leaves on
-``l1_wr_*`` in cycle n+4. The limit is 5 cycles, so one cycle is left for
-the BIST collars or a repair of the SRAM read path.
+A fill is accepted at edge m, is in F1 in cycle m and leaves on ``l1_wr_*``
+in cycle m+3. The testbench measures 3 cycles in every run. The limit is 5
+cycles, so two cycles are left for the BIST collars or a repair of the SRAM
+read path.
 
 BIST cycles
 -----------
 
 March C- is 10 operations per word, 1,280 cycles for 128 words, and the mask
-element adds 4 per word, 512 cycles. With the start, the drain of an idle
-block and the four-cycle flush of the read pipeline, a run takes about 1,800
-cycles from the synchronized request, against the limit of 5,000 on the
-routed netlist. The bench figure
-``bist_cycles`` is the measurement.
+element adds 4 per word, 512 cycles. With the start, the drain check of an
+idle block and the flush of the read pipeline, a run takes 1,800 cycles from
+the synchronized request (the testbench figure ``bist_cycles``), against the
+limit of 5,000 on the routed netlist. Started under traffic, the run also
+counts the drain, 1,889 cycles in the testbench's run.
 
 Power
 -----
@@ -565,9 +632,10 @@ Data                           256-bit store, fill and merge paths, 1,024-bit   
 Total                                                                                  60 to 66 mW
 ============================== ======================================================= ===========
 
-On 0.0226 mm\ :sup:`2` that is about 2.7 to 2.9 W/mm\ :sup:`2`, with the
-staging bank hotter than the average. The workload run gives the activity
-for the measured figure.
+On the plan's core of 0.0226 mm\ :sup:`2` that is about 2.7 to 2.9
+W/mm\ :sup:`2`, with the staging bank hotter than the average. Both the power
+and the core size are estimates until the first routed run, and the workload
+run gives the activity for the measured figure.
 
 IR drop
 -------
@@ -580,62 +648,136 @@ holds. At 0.63 V and about 66 mW the current is about 105 mA per rail and
 it is placed under a compute unit, the integrator's share of the drop adds
 to ours, and the limit is then shared out between the levels.
 
-Cell estimate
--------------
+Size
+----
 
-============================================ ============ ============
-Part                                         Flops        Other cells
-============================================ ============ ============
-MSHR file and lookups (2 x 32 x 41 bits)     2,000        3,600
-Store and load pipelines                     2,400        2,500
-Fill merge, forwarding, merged-sector buffer 2,800        2,000
-Parked table, wakeup compare and picker      1,400        3,000
-Writeback alignment and register             1,100        10,000
-L1 write port and miss request               900          1,500
-Texture bus                                  1,150        0
-APB, counters, TAP, BIST, SRAM wrapper regs  2,200        2,500
-Clock tree, hold fixing and buffering                     4,000
-Total                                        about 14,000 about 29,000
-============================================ ============ ============
+Trial synthesis at ``NUM_MSHR`` = 32 gave 75,000 to 95,000 cells, against the
+plan's 50,000. With the hierarchy kept it gave about 75,500 ASAP7 cells:
 
-That is about 43,000 cells at ``NUM_MSHR`` = 32, below the planned 50,000,
-with the alignment network the largest single part at about a fifth. The
-first synthesis replaces this table.
+============================ ============
+Part                         Cells
+============================ ============
+``writeback_align``          20,900
+``mshr_file``                17,600
+``park_table``               12,300
+Each other core unit         below 4,000
+Infrastructure               9,300
+Total                        about 75,500
+============================ ============
+
+The alignment network is the largest part, at more than a quarter of the
+block against the plan's fifth, and the MSHR file with its two 41-bit lookups
+over every entry comes next. Only the MSHR file, the parked-load count per
+MSHR in ``park_table`` and the request bits of ``miss_request`` scale with
+``NUM_MSHR``, so a smaller file saves only part of the excess. The block is
+built with 24, the accepted size nearest the plan, and the count at 24 will
+be recorded with the first synthesis run in the run records.
 
 Reference model
 ===============
 
-The transaction-level model in ``model/reference.py`` gives the bench its
-expected results. It follows one event at a time in the order the events
-take effect inside the block: stores stage or go late, fills merge and
-write L1, parked loads are answered or replayed, and lines retire after the
-hold. It also checks the rules on L1 from the interface document, for example
-that no late store reaches a sector that L1 does not hold. Cycle timing, the
-skids and the shared parked-load port are left to the bench.
+The transaction-level model in ``model/reference.py`` states the outcomes at
+the ports in Python, one event at a time in the order the events take effect
+inside the block: stores stage or go late, fills merge and write L1, parked
+loads are answered or replayed, and lines retire after the hold. It writes
+the lane-alignment cases that the testbench reads (a store, a load of the
+same sector, and the merged sector and answer the model expects), through
+``model/make_cases.py``. The testbench checks all other traffic with its own
+scoreboard against the interface document. Cycle timing, the skids and the
+shared parked-load port are left to the testbench.
 
 Protocol models
 ===============
 
 The ordering of stores, fills, loads and retirement is the main job of the
-block, so it is model-checked in Murphi, and ``make model`` runs the models
-outside CI.
+block, so it is model-checked in Murphi with two small models, described in
+full in the protocol model document. The message model follows each request
+as atomic steps with free delays between them. The pipeline model steps the
+store, load, fill and wakeup pipelines one clock at a time with their
+registers, stalls and bypasses. Both run at two MSHRs, two lines of two
+sectors, two parked entries and one buffer entry, with one byte position per
+sector and small L1 and L2 images. They check that no line has two MSHRs,
+that every store reaches L1 exactly once and nothing older overwrites newer,
+the data every load returns, that every load is answered once, and that from
+every state every request can complete. ``make model`` runs them outside CI:
 
-The message model follows every request from the LSU's tag lookup to its
-completion at the smallest size where requests collide: two MSHRs, two lines
-of two sectors, two parked entries, one merged-sector buffer entry, three
-fills in flight, three operations from the LSU and one core reset. It holds
-L1 and L2 contents as small values, so it can check data as well as order.
-Its properties are that no line has two MSHRs, that the memory image (L1
-over L2) holds every finished store, and that every request completes. Each
-design rule that a review case called for (closing the sector at the staging
-read, holding the MSHR for matched and waiting requests, comparing sector
-updates in the load pipeline, reset with the port partners, the hold above
-the LSU's depth, comparing again while waiting to allocate, returning merged
-sectors to idle after the hold, L1 keeping a line for the hold, and
-``lsu_st_idle``) is a constant in the model that can be switched off to show
-the failing case.
+================ ======================================== ========== ==========
+Run              Configuration                            States     Check time
+================ ======================================== ========== ==========
+messages         as written                               2,753,066  198 s
+messages_reset   one core reset, one store                138,038    7 s
+pipeline         as written                               1,047,982  52 s
+pipeline_stall   one parked entry, four loads, one store  1,140,725  85 s
+================ ======================================== ========== ==========
 
-The pipeline model, cycle by cycle with the plan's stalls and bypasses, is
-not written yet. The results of both models, what their writer had to decide
-and what they leave out will be recorded in the document on the protocol
-models.
+Every run reports no error. Each design rule is a constant of the models,
+and switching one off brings back its review case as a counterexample (O1,
+O2, O3, L3, L4 and the second review's cases 1 to 4), which ``make -C model
+traces`` replays. The plan as first written fails on case 2 in the message
+model and on case 4 in the pipeline model.
+
+Writing the models settled these rules, which the RTL keeps:
+
+* A load that waits in L2 without an MSHR compares again every cycle, and
+  when its line appears it takes the sector's state as a lookup would, so a
+  merged sector means a replay.
+* Requests in the port registers, not only in the skids, hold their line.
+* The hold restarts when the ``l1_wr_*`` register is loaded, one cycle
+  before the array write, because a hold counted from the write lets an
+  entry retire at the edge that writes its fill.
+* A merged sector returns to idle only after the compare with the waiting
+  requests, and L1 keeping a line for the hold alone does not cover a late
+  store that waited in the block.
+* One late-store register, one allocation per cycle, and woken loads ahead
+  of replays on the writeback register.
+
+The RTL differs from the models in five places, and these variants are
+covered by the testbench alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Point
+     - Models
+     - RTL
+   * - Late store or replay
+     - Decided at S1 or L1, and stores whose S2 falls in F1 or F2 are
+       forwarded
+     - Decided at S2 or L2 from that cycle's state, so only S2 = F1 is
+       forwarded
+   * - A store that waited past the hold
+     - L1 passes a late store for a sector it no longer holds on to L2
+     - Late only while ``LATE_WAIT`` + 6 cycles of the hold are left,
+       otherwise the sector is requested again, and L1 takes only the dirty
+       bytes of a fill to a sector it holds
+   * - Requests that keep a line
+     - Only stale ones (looked up before the line's last L1 write)
+     - Every request in the six registers ahead of the lookup result, with
+       the ports closed after more than eight blocked checks to break the
+       replay livelock the models found with this choice
+   * - Retire and return to idle
+     - Wait until no parked load or answer in flight refers to the MSHR
+     - Do not wait for parked loads, because a load parks only on a
+       requested or closed sector and a woken load needs only its buffer
+       entry
+   * - Allocation order
+     - Stores first
+     - Store and load alternate when both wait
+
+The message model also found that a small ``MSHR_LIMIT`` deadlocks. Stale
+misses that wait behind a store that needs an MSHR each hold their line's
+MSHR, and the skid and port register of the two paths can hold four such
+lines. With ``MSHR_LIMIT`` at 4 or less every MSHR can be held that way and
+nothing retires. The models require ``MSHR_LIMIT`` above that count. The RTL
+accepts any value from 1, so this is still open, and the interface document
+warns against values below 5.
+
+The models leave out byte masks (one byte position per sector, no mask-0
+stores), an allocation wait in the pipeline model (two MSHRs for two lines),
+``l2_req_ready`` low and delayed requests in the pipeline model, the
+picker's fairness, L1's own ordering of write-backs against later L2 reads,
+resets of ``presetn`` and ``trst_n``, BIST, limit changes under traffic, the
+texture bus and the alignment network. The timers are scaled down in the
+pipeline model (``RETIRE_HOLD`` 3, ``LSU_DEPTH`` 2, ``LATE_WAIT`` 1,
+``PARK_AGE`` 1), keeping ``RETIRE_HOLD`` above ``LSU_DEPTH``.

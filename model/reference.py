@@ -2,14 +2,16 @@
 
 from dataclasses import dataclass, field
 
-NUM_MSHR = 32
+NUM_MSHR = 24
 SECTORS = 4
 SECTOR_BYTES = 32
 LANES = 32
 PARK_ENTRIES = 128
 BUFFER_ENTRIES = 4
 LSU_DEPTH = 8
-RETIRE_HOLD_MIN = 16
+RETIRE_HOLD_MIN = 32
+RETIRE_HOLD_RESET = 64
+MSHR_LIMIT_MIN = 1
 FILL_LATENCY_MAX = 5
 ALL_BYTES = (1 << SECTOR_BYTES) - 1
 
@@ -18,10 +20,10 @@ REQUESTED = "requested"
 MERGED = "merged"
 
 # register map
-ID_VALUE = 0x5EB00132
+ID_VALUE = 0x5EB00100 | NUM_MSHR
 REGISTERS = {
     0x000: ("ID", ID_VALUE),
-    0x004: ("RETIRE_HOLD", 32),
+    0x004: ("RETIRE_HOLD", RETIRE_HOLD_RESET),
     0x008: ("MSHR_LIMIT", NUM_MSHR),
     0x00C: ("LATE_WAIT", 4),
     0x010: ("PARK_AGE", 4),
@@ -55,7 +57,7 @@ def register_readback(address, written):
     if name == "RETIRE_HOLD":
         return max(written & 0xFF, RETIRE_HOLD_MIN)
     if name == "MSHR_LIMIT":
-        return min(max(written & 0x3F, 1), NUM_MSHR)
+        return min(max(written & 0x3F, MSHR_LIMIT_MIN), NUM_MSHR)
     if name in ("LATE_WAIT", "PARK_AGE"):
         return max(written & 0xF, 1)
     raise ValueError(f"{name} is not writable")
@@ -64,7 +66,7 @@ def register_readback(address, written):
 def bist_status(word):
     """Fields of the MBIST_STATUS data register."""
     return {"done": word & 1, "fail": (word >> 1) & 1, "map": (word >> 2) & 0x1FF,
-            "running": (word >> 11) & 1, "cycles": (word >> 12) & 0xFFFF, "spare": word >> 28}
+            "running": (word >> 11) & 1, "cycles": (word >> 12) & 0xFFFF, "aborted": (word >> 28) & 1}
 
 
 def l2_byte(line, sector, index):
@@ -175,9 +177,10 @@ class Block:
     given before a fill of its sector is merged into it, a store given after is a late store.
     """
 
-    def __init__(self, retire_hold=32, mshr_limit=NUM_MSHR, buffer_entries=BUFFER_ENTRIES):
-        self.retire_hold = register_readback(0x004, retire_hold)
-        self.mshr_limit = register_readback(0x008, mshr_limit)
+    def __init__(self, retire_hold=RETIRE_HOLD_RESET, mshr_limit=NUM_MSHR, buffer_entries=BUFFER_ENTRIES):
+        # Model parameters are taken as given; clamping belongs to the registers.
+        self.retire_hold = retire_hold
+        self.mshr_limit = mshr_limit
         self.buffer_entries = buffer_entries
         self.mshrs = [None] * NUM_MSHR
         self.parked = []
@@ -357,7 +360,7 @@ class Block:
         self.count = dict.fromkeys(COUNTERS, 0)
         for key in list(self.reference):
             self.reference[key] = self.l1[key][0] if key in self.l1 else self.l2_data(*key)
-        self.retire_hold = 32
+        self.retire_hold = RETIRE_HOLD_RESET
         self.mshr_limit = NUM_MSHR
 
     def final_image(self, line, sector):

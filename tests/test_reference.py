@@ -120,7 +120,7 @@ def test_one_request_per_idle_to_requested_transition():
 
 
 def test_allocation_takes_lowest_free_entry_below_limit():
-    block = ref.Block(mshr_limit=3)
+    block = ref.Block(retire_hold=32, mshr_limit=3)
     for line in range(3):
         block.store(0, store(line, 0, 1, 1))
     assert block.live() == {0: 0, 1: 1, 2: 2}
@@ -132,7 +132,7 @@ def test_allocation_takes_lowest_free_entry_below_limit():
 
 
 def test_lowered_limit_counts_entries_in_use():
-    block = ref.Block()
+    block = ref.Block(retire_hold=32)
     for line in range(4):
         block.store(0, store(line, 0, 1, 1))
     block.mshr_limit = 3
@@ -162,13 +162,13 @@ def test_store_fill_offsets():
 
 
 def test_limit_register_clamps():
-    assert ref.register_readback(0x004, 5) == 16
+    assert ref.register_readback(0x004, 5) == 32
     assert ref.register_readback(0x004, 0x1FF) == 0xFF
     assert ref.register_readback(0x008, 0) == 1
-    assert ref.register_readback(0x008, 40) == 32
+    assert ref.register_readback(0x008, 40) == 24
     assert ref.register_readback(0x00C, 0) == 1
     assert ref.register_readback(0x010, 0x13) == 3
-    assert ref.ID_VALUE == 0x5EB00132
+    assert ref.ID_VALUE == 0x5EB00118
     assert ref.mapped(0x124) and not ref.mapped(0x128) and not ref.mapped(0x01C)
 
 
@@ -326,4 +326,4 @@ def test_dirty_bits_cover_every_changed_byte():
 
 def test_bist_status_fields():
     fields = ref.bist_status((1234 << 12) | (1 << 11) | (0b100000001 << 2) | 0b11)
-    assert fields == {"done": 1, "fail": 1, "map": 0x101, "running": 1, "cycles": 1234, "spare": 0}
+    assert fields == {"done": 1, "fail": 1, "map": 0x101, "running": 1, "cycles": 1234, "aborted": 0}
