@@ -1,14 +1,12 @@
 // Miss status file. Each entry holds a line address, a state per sector (idle, requested, closed
 // once its fill has read staging, merged), a staged flag per sector and a hold count that every L1
 // write of the line reloads. Stores in S1 and loads in L1 compare their line with every entry and
-// with the allocation made in the same cycle. One allocation per cycle goes to the store or load
-// waiting in S2 or L2, and the other joins it when it wants the same line. When an entry's hold has
-// run out it becomes a retire candidate, and in the next cycle its line is compared with every
+// with the allocation made in the same cycle, and one allocation per cycle goes to the store or load
+// waiting in S2 or L2, which the other joins when it wants the same line. Entries whose hold has run
+// out are picked one per cycle, and in the cycle after the pick the line is compared with every
 // accepted request still in the block. If none matches, the entry retires, or returns its merged
-// sectors to idle while other sectors are still outstanding. A store may become a late store on a
-// merged sector only while enough of the hold is left for its L1 write to land inside it. Otherwise
-// the sector is requested again, and until that fill merges, loads on it are replayed and
-// lsu_st_idle stays low, because L1 may still hold newer bytes than the fill brings.
+// sectors to idle while other sectors are still outstanding. A store takes a merged sector for a late
+// store only while its L1 write can land inside the hold, and otherwise requests the sector again.
 module mshr_file #(
   parameter int NUM_MSHR = 32,
   localparam int INDEX_WIDTH = $clog2(NUM_MSHR)
@@ -104,7 +102,7 @@ module mshr_file #(
   localparam logic [4:0] LATE_LANDING = 5'd6;
 
   // Entry fields are flat vectors: entry i holds line bits [41i+40:41i], sector s state bits
-  // [8i+2s+1:8i+2s], staged bit 4i+s and hold bits [8i+7:8i].
+  // [8i+2s+1:8i+2s], staged, renewed and kept bits 4i+s and hold bits [8i+7:8i].
   logic [NUM_MSHR-1:0]    entry_valid;
   logic [41*NUM_MSHR-1:0] entry_line;
   logic [8*NUM_MSHR-1:0]  entry_state;
@@ -251,6 +249,7 @@ module mshr_file #(
   logic [NUM_MSHR-1:0]    sector_busy;
   logic [NUM_MSHR-1:0]    sector_merged;
   logic [NUM_MSHR-1:0]    eligible;
+  logic [NUM_MSHR-1:0]    eligible_q;
   logic                   candidate_valid;
   logic [INDEX_WIDTH-1:0] candidate_index;
   logic [NUM_MSHR-1:0]    candidate_onehot;
@@ -280,11 +279,22 @@ module mshr_file #(
     end
   end
 
+  // Eligibility is registered before the pick, because the hold and state decode, the pick and the
+  // line read do not fit in one cycle together. A candidate picked from a stale flag does nothing,
+  // because it must still be eligible when it acts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible_q <= '0;
+    end else begin
+      eligible_q <= eligible;
+    end
+  end
+
   // Candidates rotate, so a line held by a stalled request never keeps the others from retiring.
   round_robin_arbiter #(.WIDTH(NUM_MSHR)) candidate_select (
     .clk(clk),
     .rst_n(rst_n),
-    .request(eligible),
+    .request(eligible_q),
     .advance(1'b1),
     .found(next_found),
     .grant(next_onehot),
@@ -470,7 +480,8 @@ module mshr_file #(
             entry_staged[4*i + s] <= 1'b0;
           end
 
-          // a merged sector requested again by a store
+          // A merged sector requested again by a store is marked until its fill merges. Loads of
+          // it are replayed and lsu_st_idle stays low meanwhile, because L1 may hold newer bytes.
           if (requested_now[4*i + s] && !entry_alloc[i] && entry_state[8*i + 2*s +: 2] == MERGED) begin
             entry_renewed[4*i + s] <= 1'b1;
           end else if (merge_now[4*i + s]) begin
