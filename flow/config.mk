@@ -1,0 +1,68 @@
+# ORFS settings of sebastopol_mshr, by stage of the flow
+
+PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS := $(PROJECT_HOME)/flow
+
+export DESIGN_NAME = sebastopol_mshr
+export DESIGN_NICKNAME = sebastopol_mshr
+export PLATFORM = asap7
+
+# Flops and clock buffers take the first flavour, LVT. SLVT is open to
+# synthesis and repair; the specification caps it at 28% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Every stage
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/setup.tcl
+export PROJECT_SDC = $(PROJECT_HOME)/constraints/flow.sdc
+export SDC_FILE = $(PROJECT_SDC)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SRAM macros: the staging bank and the parked-load SRAMs
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+
+# Adders map to plain gates, which time faster here than the kit's full
+# adders, and only the final ABC pass maps logic.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth.tcl
+
+# Floorplan: scan flops go in before the core is sized
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_check.tcl
+export BUMP_PITCH = 50
+
+# Placement: chains are stitched once the flops have their places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan.tcl
+export SCAN_CHAINS = 16
+
+# Clock tree: macro clock pins and port budgets are handled around the tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Sign-off times each corner on its own and reads hold a few ps worse than
+# the flow's two-corner session, so hold is repaired with a margin.
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,50 @@
+# Power grid: M1 rails up to M8 and M9 straps under the bump array
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+
+# The bumps sit on a checkerboard of the bump pitch from the die origin, VDD
+# where the row and column numbers add up even. M8 and M9 carry VDD and VSS
+# straps in pairs at a fifth of the pitch, so every bump pad, 16 um across,
+# lies over straps of its own net and the straps line up with the bump grid.
+set strap_pitch [expr {$::env(BUMP_PITCH) / 5.0}]
+set strap_width 1.6
+set pair_spacing [expr {$strap_pitch / 2 - $strap_width}]
+set first_x [expr {ceil(($core_x0 + $strap_width) / $strap_pitch) * $strap_pitch + $strap_pitch / 4}]
+set first_y [expr {ceil(($core_y0 + $strap_width) / $strap_pitch) * $strap_pitch + $strap_pitch / 4}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
+  -offset [expr {$first_y - $core_y0}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
+  -offset [expr {$first_x - $core_x0}] -starts_with POWER
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The deck wants 45 nm between V6 and between V7 cuts, and pdngen's default
+# arrays leave 34; V8 arrays at their default break the GDS wires check.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: their M4 supply bars meet the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeram7_128x64} \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid macros -layers {M4 M5}
+
