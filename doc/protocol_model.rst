@@ -91,8 +91,9 @@ Lines, sectors       2 lines of 2 sectors         2 lines of 2 sectors
 Byte positions       1 per sector                 1 per sector
 Parked entries       2                            2 (1 in the stall run)
 Buffer entries       1                            1
-Requests in flight   1 per path up to S2 and L2   skid of 2, S1, S2, late;
-                                                  skid of 2, L1, L2
+Requests in flight   1 per path up to S2 and L2   store skid of 2, S1, S2
+                                                  and late register, load
+                                                  skid of 2, L1 and L2
 Stores, loads        2 and 2 (1 and 2 with reset) 2 and 2 (1 and 4 in the
                                                   stall run)
 Fills in flight      3                            4 requests, 1 offered
@@ -117,9 +118,11 @@ No message in a wrong state      Assertions: staging write after the merge,
                                  is not requested, fill over a sector that L1
                                  holds, late store to a sector L1 lacks,
                                  answer for a load that is not outstanding
-Stores land exactly once         Each store is marked when its bytes reach L1
-                                 (in a merge or as a late write), and a second
-                                 mark fails. The memory image (L1 over L2)
+Stores land exactly once         The pipeline model marks each store when its
+                                 bytes reach L1 (in a merge or as a late
+                                 write) and fails on a second mark. In the
+                                 message model a store's slot is freed when it
+                                 lands. In both, the memory image (L1 over L2)
                                  equals the newest store of every byte once no
                                  store is in flight
 Nothing older overwrites newer   Every L1 and L2 write and every LSU hit
@@ -143,18 +146,21 @@ Results
 
 The runs of ``make model``, on four threads, with rumur 2025.02.02:
 
-================ ======================================== ========== =========
+================ ======================================== ========== ==========
 Run              Configuration                            States     Check time
-================ ======================================== ========== =========
-messages         as written                               2,753,066  198 s
+================ ======================================== ========== ==========
+messages         as written                               2,753,066  184 s
 messages_reset   one core reset, 1 store                  138,038    7 s
-pipeline         as written                               1,047,982  52 s
-pipeline_stall   1 parked entry, 4 loads, 1 store         1,140,725  85 s
-================ ======================================== ========== =========
+pipeline         as written                               1,047,982  61 s
+pipeline_stall   1 parked entry, 4 loads, 1 store         1,140,725  87 s
+================ ======================================== ========== ==========
 
 Every run reports no error. Compiling the generated C adds about 12 s for
 each message run and 50 s for each pipeline run, so each model finishes in
-under four minutes and ``make model`` in about eight and a half.
+under four minutes and ``make model`` took 8 min 26 s. ``make -C model
+alternatives`` checks the late decision taken again at S2 (1,054,124 states
+in 54 s, and the stall run), and ``make -C model traces`` takes about 8 min
+with four jobs.
 
 The late-store bound is checked but not reached. With at most four fills in
 flight the model never saw a late store wait more than 2 cycles, so the
@@ -216,15 +222,16 @@ Counterexamples and bench cases
 ===============================
 
 Each case below is one run of ``make -C model traces`` and one file in
-``model/traces/`` named after it (m for the message model, p for the
-pipeline model). Line n of a pipeline trace shows the inputs of cycle n and
-the registers loaded at the edge that ends it, so a request that line 7 shows
+``model/traces/`` named after it (m for the message model, p for the pipeline
+model). Line n of a pipeline trace shows the inputs of cycle n and the
+registers loaded at the edge that ends it, so a request that line 7 shows
 entering S1 is in S1 during cycle 8, and the text below uses the latter. Lines
-A and B and MSHRs 0 and 1 are the model's, and store values count up from 1
-in program order. The bench cases use the RTL's full sizes with ``RETIRE_HOLD`` at its
-minimum. Every bench case checks the same things as the models: the L1 image
-ends with the newest bytes, each store reaches L1 exactly once, each load
-gets one answer, and no fill is written over a sector the bench's L1 holds.
+A and B and MSHRs 0 and 1 are the model's, and store values count up from 1 in
+program order. The bench cases use the RTL's full sizes with ``RETIRE_HOLD``
+at its minimum. Every bench case checks the same things as the models: the L1
+image ends with the newest bytes, each store reaches L1 exactly once, each
+load gets one answer, and no fill is written over a sector the bench's L1
+holds.
 
 Design review
 -------------
@@ -282,28 +289,28 @@ Second review
 -------------
 
 Case 1, waiting miss (``m_r1_waiting_miss``, ``p_r1_waiting_miss``, without
-the compare of waiting requests). In the pipeline run one parked load of
-A.0 fills the park table, and further loads of A.0 wait in L2 and L1. A store to
+the compare of waiting requests). In the pipeline run one parked load of A.0
+fills the park table, and further loads of A.0 wait in L2 and L1. A store to
 B.1 allocates MSHR 1, and a load of B.1 is accepted in cycle 5 behind the
 loads of A. The B.1 fill's ``l1_wr`` is in cycle 10, and the load of B.1,
-still in the skid, becomes stale. The hold runs out in cycle 13 and MSHR 1 retires.
-The load reaches L2 in cycle 15, allocates MSHR 1 again, and its fill is
-written over the sector L1 holds at the end of cycle 22. Bench: fill all 128 parked entries with
-loads of other lines whose fills the L2 model holds back, so loads wait in
-L2, L1 and the skid. Accept a load of A.0 while A.0's fill is in F0 to F4,
-keep the park table full for ``RETIRE_HOLD`` + 20 cycles, then release. The
-load must get the merged sector or a replay, and no second ``l2_req`` for A.0
-may go out. Repeat with stores queued behind a store that waits for an MSHR.
+still in the skid, becomes stale. The hold runs out in cycle 13 and MSHR 1
+retires. The load reaches L2 in cycle 15, allocates MSHR 1 again, and its fill
+is written over the sector L1 holds at the end of cycle 22. Bench: fill all
+128 parked entries with loads of other lines whose fills the L2 model holds
+back, so loads wait in L2, L1 and the skid. Accept a load of A.0 while A.0's
+fill is in F0 to F4, keep the park table full for ``RETIRE_HOLD`` + 20 cycles,
+then release. The load must get the merged sector or a replay, and no second
+``l2_req`` for A.0 may go out. Repeat with stores queued behind a store that
+waits for an MSHR.
 
-Case 2, two MSHRs for a line (``m_r2_two_mshrs``, ``p_r2_two_mshrs``,
-without comparing again). In the pipeline run a load of A.0 is in L2 in
-cycle 11 with its miss and loses the park port to a wakeup read. A store of
-A.0 in S1 in the same cycle also misses, and S2 allocates MSHR 1 for A in
-cycle 12. The load does not compare again. MSHR 0 retires in cycle 13, and
-the load allocates it for A in cycle 14. Bench: a store and a load of one new line
-presented in the same cycle and at offsets of up to 3 cycles, with and
-without a wakeup read taking the park port. Exactly one ``l2_req`` per sector
-must go out.
+Case 2, two MSHRs for a line (``m_r2_two_mshrs``, ``p_r2_two_mshrs``, without
+comparing again). In the pipeline run a load of A.0 is in L2 in cycle 11 with
+its miss and loses the park port to a wakeup read. A store of A.0 in S1 in the
+same cycle also misses, and S2 allocates MSHR 1 for A in cycle 12. The load
+does not compare again. MSHR 0 retires in cycle 13, and the load allocates it
+for A in cycle 14. Bench: a store and a load of one new line presented in the
+same cycle and at offsets of up to 3 cycles, with and without a wakeup read
+taking the park port. Exactly one ``l2_req`` per sector must go out.
 
 Case 3, evicted line (``m_r3_evicted_line``, ``p_r3_evicted_line``, the plan
 without any rule on L1). A second store to B.1 reaches S1 in cycle 8, after
@@ -365,20 +372,27 @@ writes below the minimum read back the minimum.
 Found while writing the pipeline model
 --------------------------------------
 
-Each of these is a constant of the pipeline model and a trace of its own.
+Each of these is a constant of the pipeline model and has a trace of its own.
 
-* ``p_l2_join_state``: a load of A.1 waits in L2 for a park entry without an
-  MSHR. A store allocates A, the A.1 fill merges in cycle 11, and in cycle 12
-  the load joins the MSHR and parks after the wakeup. Decision 6 fixes it.
-* ``p_stale_at_cam``: a stale load of B.1 waits in L1 (not the skid) while
-  the sector returns to idle in cycle 13. Its compare in cycle 14 sees idle
-  and refetches. Decision 11 counts S1 and L1.
-* ``p_hold_from_load``: with the hold counted from the array write, MSHR 0
-  retires at the very edge that writes its fill to L1, and a store accepted
-  in cycle 9 allocates the line again. Decision 10 fixes it.
+``p_l2_join_state``. A load of A.1 waits in L2 for a park entry and has no
+MSHR. A store allocates A, the A.1 fill merges in cycle 11, and in cycle 12
+the load joins the MSHR and parks after the wakeup. Decision 6 fixes it.
+Bench: with the park table full, hold a load of a new line in L2, allocate
+the line with a store and let that fill pass while the load waits. The load
+must get a replay or the merged sector.
 
-Bench: for each, the timing of its trace with the bench's stimulus aligned
-to the same stages.
+``p_stale_at_cam``. A stale load of B.1 waits in L1, not in the skid, while
+the sector returns to idle in cycle 13. Its compare in cycle 14 sees idle and
+refetches. Decision 11 counts S1 and L1. Bench: case 1 with the stale load
+held in L1.
+
+``p_hold_from_load``. With the hold counted from the array write, MSHR 0
+retires at the very edge that writes its fill to L1, and a store accepted in
+cycle 9 allocates the line again. Decision 10 fixes it. Note that loading
+the counter at allocation does not help when L2 takes longer than
+``RETIRE_HOLD``. Bench: delay a fill by twice ``RETIRE_HOLD`` and accept a
+store to its sector in each cycle from two before to two after its
+``l1_wr``. No second ``l2_req`` may go out for the sector.
 
 Rules the RTL must keep
 =======================
@@ -413,7 +427,8 @@ Rules the RTL must keep
   has matched it, no stale request for its line waits, no late store to its
   line is pending, and the hold has run out.
 * ``RETIRE_HOLD`` is above ``LSU_DEPTH``, and ``MSHR_LIMIT`` is above the
-  number of request slots at or before S1 and L1 in both paths.
+  number of request slots at or before S1 and L1 in both paths. With a
+  one-entry skid beside S0 and L0 that is six slots, so the minimum is 7.
 * ``lsu_st_idle`` is high only when no store is in the skid, S0 to S2, the
   late register or ``l1_wr`` as a late store.
 * The LSU presents a miss within ``LSU_DEPTH`` cycles of its lookup, raising
@@ -438,8 +453,9 @@ What the models leave out
   order and after any delay.
 * The picker picks any ready entry, which covers round-robin. Its fairness
   is not checked.
-* The message model has one request per path before S2 and L2. With more,
-  the ``MSHR_LIMIT`` rule above is needed, and the deadlock run shows why.
+* The message model has one request per path from acceptance to S2 and L2.
+  With more, the ``MSHR_LIMIT`` rule above is needed, and the deadlock run
+  shows why.
 * L1 is a set of valid sectors with write-back to L2 on eviction. Its own
   ordering of write-backs and pass-ons against later L2 reads is assumed.
 * Resets of ``presetn`` and ``trst_n``, BIST, APB limit changes while traffic
