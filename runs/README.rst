@@ -1,0 +1,28 @@
+=====================
+Sebastopol-MSHR runs
+=====================
+
+Each row is one flow run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C)
+on the flow's constraints unless the row says a mode, with placement parasitics. WNS and TNS are
+setup, in ps. Hold is the worst hold slack in ps. Overflow and DRC need a routed database, so no
+row has them yet. Area is the placed standard-cell and macro area.
+
+=====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
+Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS         Hold    Overflow  DRC   Area (um2)
+=====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
+1      dce2031      32      synthesis       94,953           --         --          --      --        --    14,262
+2      dce2031      32      global place    --               --         --          --      --        --    --
+3      390a2af      32      detailed place  97,800           -1,819     -7,318,137  -18     --        --    15,755 (47%)
+4      390a2af      32      clock tree      --               -184       -99,473     -84     --        --    --
+5      273cfd6      24      detailed place  86,220 (synth)   -3.4       -12.9       -4.9    --        --    14,817 (47%)
+=====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
+
+Records
+=======
+
+* ``trial_synthesis.rst``: runs 1 and 5, cell counts and the choice of 24 MSHRs.
+* ``placement.rst``: runs 2 to 5, the scan enable, the chain balance, the port paths after the
+  clock tree and the first placement of the current RTL.
+
+``placed.png`` is run 5's detailed placement, drawn by ``scripts/layout_picture.py`` from the
+database's DEF.
