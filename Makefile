@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OR_SEED=7 \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final ci ci-flow check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts route final ci ci-function ci-flow check-floorplan test-check-floorplan \
 	mode-timing picture model signoff signoff-early clean-flow
 
 # Flow stages; ORFS writes a database after each
@@ -49,9 +49,12 @@ final:
 # global placement with its logs, the floorplan targets and the early run
 ci:
 	$(PYTHON) -m pytest -q tests
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	$(MAKE) --no-print-directory signoff-early
+
+# The bench, its mutants and the lock, on four cores beside the flow's eight
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function
 
 ci-flow:
 	$(ORFS) 3_3_place_gp

@@ -92,6 +92,11 @@ set_input_delay 0 {*}$tap [get_ports trst_n]
 # hold check. In scan the bypass makes it a tester input with the same bound.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The core reset also drops every ready and outgoing valid through the clear
+# of its synchronizer. The partners on those ports are in reset with us, so
+# these paths get two core periods less the port's own budget.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]

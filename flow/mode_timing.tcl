@@ -1,5 +1,6 @@
 # Timing of a placed database in one mode at the slow corner, with
 # placement parasitics: DATABASE=... MODE=func openroad -exit flow/mode_timing.tcl
+# Set TREE=1 for a database with its clock tree built.
 
 set kit /opt/orfs/flow/platforms/asap7
 set ::env(PLATFORM_DIR) $kit
@@ -10,6 +11,7 @@ read_liberty $kit/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $kit/lib/NLDM/fakeram7_128x64.lib
 read_db $::env(DATABASE)
 source flow/setup.tcl
+set ::clock_tree_built [info exists ::env(TREE)]
 read_sdc constraints/$::env(MODE).sdc
 estimate_parasitics -placement
 

@@ -130,7 +130,7 @@ foreach inst [$::scan_block getInsts] {
 set placed [expr {[llength $flops] && [[lindex $flops 0] isPlaced]}]
 if {!$placed} return
 
-# Domains, and the negative-edge flops that lead their domain
+# Clock domains, traced to the ports
 set domains {}
 foreach inst $flops {
   set clock [scan_domain $inst]

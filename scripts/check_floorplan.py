@@ -234,6 +234,16 @@ def check_pins(block):
     check(len(centres) == 32 and centres == sorted(centres), "writeback lanes 0 to 31 run west to east")
 
 
+# Threshold voltage mix
+
+def check_flavours(block):
+    cells = [inst.getMaster().getName() for inst in block.getInsts()
+             if not is_macro(inst) and not is_tap(inst)]
+    slvt = sum(name.endswith("_SL") for name in cells)
+    share = 100 * slvt / max(len(cells), 1)
+    check(share <= 28, f"SLVT cells {slvt} of {len(cells)}, {share:.1f}% (at most 28%)")
+
+
 # Power grid and bumps
 
 def check_power(block, config):
@@ -425,6 +435,7 @@ def main():
     check_size(planned, config)
     check_macros(block, config)
     check_pins(block)
+    check_flavours(block)
     check_power(block, config)
     check_chains(block)
     print(f"floorplan check: {len(failures)} failed")

@@ -1,0 +1,76 @@
+# Sebastopol-MSHR
+
+Sebastopol-MSHR is the sectored L1 miss coalescer of one GPU compute unit. It sits beside the L1
+data array, tracks up to 24 missing 128-byte lines in four 32-byte sectors each, merges misses to a
+line, requests the missing sectors from L2, stages store bytes until their fill arrives, merges
+each fill with them, writes the result into the L1 array and answers the loads parked on it. It
+also carries the texture unit's 576-bit bus through two pipeline stages. It is one flat block in
+ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) with nine SRAMs, full scan and memory BIST through a TAP.
+
+![Detailed placement of run 5](runs/placed.png)
+
+The design is **not signed off**. The RTL, bench, protocol models, constraints and the flow
+through placement are in place. The clock tree, routing, GDS and the full sign-off run are the
+next work (see Status).
+
+## Targets and results
+
+| Target (specification) | Limit | Measured | Where |
+|---|---|---|---|
+| Store sectors per kcycle, sustained | at least 1000 | 1000 | bench run `test=workload`, commit 273cfd6 |
+| Fill sectors per kcycle, sustained | at least 1000 | 1000 | bench run `test=workload`, commit 273cfd6 |
+| Fill arrival to L1 write | at most 5 cycles | 3 cycles | bench figure `fill_latency_max`, commit 273cfd6 |
+| Memory BIST, idle block | under 5,000 cycles | 1,800 cycles (RTL) | bench run `test=bist`; not yet on the routed netlist |
+| Cells | about 50,000, ceiling 100,000 | 86,220 after synthesis | runs/trial_synthesis.rst, run 5 |
+| MSHRs | 24 to 32 | 24 | runs/trial_synthesis.rst |
+| Setup at the slow corner, func | WNS at least 0 | -3.4 ps placed, ideal clocks | runs/placement.rst, run 5 |
+| Utilization at the floorplan | 46% | 47% after placement | run 5 |
+| SLVT share | at most 28% of cells | 18.0% placed | `scripts/vt_share.py`, run 5 |
+| Scan chains | 16, lengths within 1% | 16 of 791 or 792 flops | run 5, `flow/scan.tcl` chain report |
+| Static IR drop | 2.4% at workload power | not yet run | needs a routed database |
+| Sign-off in five modes at SS and FF | SIGNOFF PASS | not yet run | needs a routed database |
+
+## Status
+
+Closed: the specification and interface (doc/), the design review table, the two protocol models
+(`make model`), the RTL with 24 MSHRs, the self-checking bench (seven runs, all passing under
+`signoff run --only lock,design,bench`), the constraints of the five modes, the floorplan, grid,
+pin and scan scripts, and placement of the current RTL within 4 ps of the period.
+
+Open, with the item that tracks each in `signoff/pending`:
+
+* Mutants: the bench catches fewer than 26 of the 30 general mutants (see `signoff/pending`).
+* Coverage: not yet at 90% of lines and branches.
+* Clock tree, routing, GDS, the hand-off views and every layout, timing and deck check of the full
+  sign-off run. The first clock tree on the 32-entry netlist showed the SRAM input hold, which
+  `flow/cts.tcl` now meets by clocking the macros two tree levels early.
+
+## Building
+
+`build/` holds every result and is not committed. The main targets are:
+
+| Target | Does |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, each stage from the one before |
+| `make ci` | the CI checks: tests, the bench under sign-off, the flow through global placement, the floorplan check and the early sign-off |
+| `make model` | the two Murphi models (needs the Debian package rumur) |
+| `make signoff` | the whole flow and the full sign-off run |
+| `make mode-timing DATABASE=...` | slow-corner timing of each mode on a placed database |
+
+The test command is `make ci`; `.ci/run` installs pytest and calls it.
+
+## Tools
+
+The project needs the installed `signoff` command, which is the project's sign-off and is not part
+of this repository, and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
+OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with pytest, and
+rumur for the protocol models.
+
+## Documents
+
+* `doc/specification.rst`: the plan of record, with floorplan, clocking and the derived budgets.
+* `doc/interface.rst`: ports, registers and the outcome of every collision.
+* `doc/design_review.rst`: the review findings and what covers each.
+* `doc/protocol_model.rst`: the Murphi models and what they found.
+* `doc/integration.rst`: views, the neighbours' obligations and the test access sequences.
+* `runs/`: the run table and a record of each run that decided something.
