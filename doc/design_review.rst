@@ -259,3 +259,26 @@ open, and the table says so.
      - Fixed
      - Review run, ``rst_n`` during a run. MBIST_STATUS then reads
        ``0x10000003``, and the next run passes.
+   * - M1
+     - Found by the message model and then in simulation. With ``MSHR_LIMIT``
+       at 1 or 2, stale requests in the skids and port registers keep every
+       allowed MSHR from retiring while the store in S2 waits to allocate,
+       and nothing moves again.
+     - serious
+     - Writes of ``MSHR_LIMIT`` must be clamped above the six request slots
+       ahead of the compare (to 8). The interface already tells software to
+       write 5 or more. The clamp is not yet in the RTL.
+     - Open
+     - Message model trace ``m_mshr_limit_deadlock``. No bench run yet: the
+       limits run writes values of 1 to 3 and would need the new clamp.
+   * - P1
+     - Found by the first clock tree. The SRAMs ask 50 ps of hold on every
+       input, and with their clock pins on register leaves the collar paths
+       missed hold by up to 91 ps, which took over 10,000 delay buffers.
+     - moderate
+     - Open. Clocking each SRAM from two tree levels above its leaf made it
+       worse (-113 ps), because the wire from the upper buffer outweighed
+       the level it saved. A clock buffer of its own beside each macro,
+       driven from an upper level, is the next attempt.
+     - Open
+     - runs/clock_tree.rst.

@@ -15,6 +15,8 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 3      390a2af      32      detailed place  97,800           -1,819     -7,318,137  -18     --        --    15,755 (47%)
 4      390a2af      32      clock tree      --               -184       -99,473     -84     --        --    --
 5      273cfd6      24      detailed place  86,220 (synth)   -3.4       -12.9       -4.9    --        --    14,817 (47%)
+6      273cfd6      24      clock tree      --               --         --          -113    --        --    --
+7      273cfd6      24      clock tree      --               --         --          -91     --        --    +3.5% so far
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -23,6 +25,7 @@ Records
 * ``trial_synthesis.rst``: runs 1 and 5, cell counts and the choice of 24 MSHRs.
 * ``placement.rst``: runs 2 to 5, the scan enable, the chain balance, the port paths after the
   clock tree and the first placement of the current RTL.
+* ``clock_tree.rst``: runs 4, 6 and 7, the SRAM input hold after the tree.
 
 ``placed.png`` is run 5's detailed placement, drawn by ``scripts/layout_picture.py`` from the
 database's DEF.
