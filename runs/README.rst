@@ -16,7 +16,7 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 4      390a2af      32      clock tree      --               -184       -99,473     -84     --        --    --
 5      273cfd6      24      detailed place  86,220 (synth)   -3.4       -12.9       -4.9    --        --    14,817 (47%)
 6      273cfd6      24      clock tree      --               --         --          -113    --        --    --
-7      273cfd6      24      clock tree      --               --         --          -91     --        --    +3.5% so far
+7      273cfd6      24      clock tree      --               --         --          -48.5   --        --    +8.9%, RSZ-0060
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records

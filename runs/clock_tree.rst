@@ -25,7 +25,7 @@ Run                                           SRAM clock pin                    
 ============================================  ================================  =================
 4, 32-entry netlist                           nearest register leaf             -84 (stopped)
 6, run 5's placement                          two levels above the leaf         -113 (stopped)
-7, run 5's placement                          nearest register leaf             -91 (running)
+7, run 5's placement                          nearest register leaf             -48.5 (RSZ-0060)
 ============================================  ================================  =================
 
 Run 6 tried to clock each SRAM about 70 ps early, since the SRAM gives 218 ps from clock to output
@@ -34,5 +34,18 @@ is driven from far away, so the wire to the macro cost more than the buffer leve
 reverted the hook. The next attempt is a clock buffer of its own beside each macro, driven from an
 upper level of the tree, so that the early arrival does not ride on a long wire.
 
-Run 7 is the committed hook on run 5's placement. It was still in hold repair, at 7,267 inserted
-buffers and 3.5% more area, when this record was written. Routing waits for it.
+Run 7 is the committed hook on run 5's placement. Hold repair ran until the resizer's buffer
+limit stopped it:
+
+.. code-block:: text
+
+       final |       1 |   18740 |            0 |    +8.9% | -48.542 | -8514.181 | mask_ram/macro/wmask_in[43]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 18740 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+So the clock tree has no database yet, and routing has not started. Two causes add up. Repair has
+only plain buffers to add delay with, because the don't-use pattern ``*xp*`` also bars the HB
+hold-delay cells, each of which gives several buffers' worth of delay. And every SRAM input needs
+50 ps or more. The next run frees the HB cells, keeps the other ``xp`` cells barred, and gives each
+macro its own early clock buffer as described above.
