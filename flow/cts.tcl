@@ -82,6 +82,11 @@ foreach entry $::macro_clock_pins {
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
+
+# The platform's don't-use pattern *xp* also bars the HB hold-delay cells.
+# Every SRAM input needs 50 ps of hold, and with plain buffers alone repair
+# stopped at the resizer's buffer limit (RSZ-0060), so hold repair gets them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -17,6 +17,7 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 5      273cfd6      24      detailed place  86,220 (synth)   -3.4       -12.9       -4.9    --        --    14,817 (47%)
 6      273cfd6      24      clock tree      --               --         --          -113    --        --    --
 7      273cfd6      24      clock tree      --               --         --          -48.5   --        --    +8.9%, RSZ-0060
+8      273cfd6      24      clock tree      --               -37.1      -1,461      +13.5   --        --    48.6% util
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -25,7 +26,7 @@ Records
 * ``trial_synthesis.rst``: runs 1 and 5, cell counts and the choice of 24 MSHRs.
 * ``placement.rst``: runs 2 to 5, the scan enable, the chain balance, the port paths after the
   clock tree and the first placement of the current RTL.
-* ``clock_tree.rst``: runs 4, 6 and 7, the SRAM input hold after the tree.
+* ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 
 ``placed.png`` is run 5's detailed placement, drawn by ``scripts/layout_picture.py`` from the
 database's DEF.

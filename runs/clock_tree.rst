@@ -1,6 +1,6 @@
-===========================
-Clock tree, runs 4, 6 and 7
-===========================
+=================================
+Clock tree, runs 4, 6, 7 and 8
+=================================
 
 The tree is built from BUFx12 on M5 wire parasitics. The flow hook takes the 14 SRAM clock pins
 off their net before the tree is built, so the tree builder does not give the nine macros a tree
@@ -26,6 +26,7 @@ Run                                           SRAM clock pin                    
 4, 32-entry netlist                           nearest register leaf             -84 (stopped)
 6, run 5's placement                          two levels above the leaf         -113 (stopped)
 7, run 5's placement                          nearest register leaf             -48.5 (RSZ-0060)
+8, run 5's placement, HB cells allowed         nearest register leaf             +13.5, func mode
 ============================================  ================================  =================
 
 Run 6 tried to clock each SRAM about 70 ps early, since the SRAM gives 218 ps from clock to output
@@ -49,3 +50,33 @@ only plain buffers to add delay with, because the don't-use pattern ``*xp*`` als
 hold-delay cells, each of which gives several buffers' worth of delay. And every SRAM input needs
 50 ps or more. The next run frees the HB cells, keeps the other ``xp`` cells barred, and gives each
 macro its own early clock buffer as described above.
+
+Run 8: the HB cells
+===================
+
+``flow/cts.tcl`` now lifts the don't-use on the HB hold-delay cells for the repair after the tree.
+Hold repair finished in 461 s:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 9477 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8672 hold buffers.
+
+Utilization after the tree is 48.6%. The stage's own final report times the ports against an ideal
+clock at 0 and so shows -309 ps setup and -397 ps hold on port paths. Those figures leave out the
+tree's insertion delay of about 370 ps and are not the sign-off view. ``flow/mode_timing.tcl``
+with ``TREE=1`` reads the func constraints with the tree built and gives, at the slow corner with
+placement parasitics:
+
+=========================  ============
+Figure                     func mode
+=========================  ============
+Setup WNS                  -37.1 ps
+Setup TNS                  -1,461 ps
+Worst hold                 +13.5 ps
+=========================  ============
+
+The worst setup paths end in the miss request register (``requests.l2_req_line[*]``,
+``requests.picker.after_last[*]``), 30 to 37 ps short. The skew report shows the texture stage-2
+clock gate clocked 196 ps ahead of stage 1, since the tree builder puts the 12 clock gates on a
+tree of their own. Both are the next clock-tree work, before routing.
