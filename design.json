@@ -49,7 +49,8 @@
       "+test=resets",
       "+test=limits",
       "+test=bist",
-      "+test=review"
+      "+test=review",
+      "+test=timing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -241,10 +241,14 @@
   localparam int TAP_IR = 1;
   localparam int TAP_DR = 2;
   localparam int TAP_IDLE = 3;
+  localparam int TAP_EMPTY_IR = 4;
+  localparam int TAP_EMPTY_DR = 5;
 
+  // split > 0 breaks the shift after that many bits with a stay in Pause
   typedef struct {
     int          kind;
     int          length;
+    int          split;
     logic [63:0] data;
   } tap_command_t;
 
@@ -257,6 +261,7 @@
     tap_command_t command;
     logic [63:0] shifted;
     int moves [$];
+    int pause_moves [$] = '{0, 0, 1, 0};
     forever begin
       while (tap_commands.size() == 0)
         @(posedge tck);
@@ -266,6 +271,8 @@
         TAP_RESET: moves = '{1, 1, 1, 1, 1, 0};
         TAP_IR: moves = '{1, 1, 0, 0};
         TAP_DR: moves = '{1, 0, 0};
+        TAP_EMPTY_IR: moves = '{1, 1, 0, 1, 0, 0, 1, 1, 0};
+        TAP_EMPTY_DR: moves = '{1, 0, 1, 0, 0, 1, 1, 0};
         default: moves = '{0};
       endcase
 
@@ -284,9 +291,19 @@
         for (int i = 0; i < command.length; i++) begin
           @(negedge tck);
           tap_tdi = command.data[i];
-          tap_tms = (i == command.length - 1);
+          tap_tms = (i == command.length - 1) || (i == command.split - 1);
           @(posedge tck);
           shifted[i] = tap_tdo;
+
+          // Exit1, Pause twice, Exit2, back to Shift
+          if (i == command.split - 1)
+            foreach (pause_moves[k]) begin
+              @(negedge tck);
+              tap_tms = pause_moves[k][0];
+              @(posedge tck);
+              if (tap_tdo !== 1'b0 && trst_n)
+                fail("tap_tdo not 0 outside Shift-IR and Shift-DR");
+            end
         end
         for (int i = 0; i < 2; i++) begin
           @(negedge tck);
@@ -302,9 +319,9 @@
   end
 
   task automatic tap_command(input int kind, input int length, input logic [63:0] data_in,
-                             output logic [63:0] data_out);
+                             output logic [63:0] data_out, input int split = 0);
     int unsigned ticket;
-    tap_commands.push_back('{kind: kind, length: length, data: data_in});
+    tap_commands.push_back('{kind: kind, length: length, split: split, data: data_in});
     ticket = ++tap_issued;
     while (tap_completed != ticket)
       @(negedge tck);
@@ -328,8 +345,21 @@
       fail($sformatf("Capture-IR loaded %b", captured[3:0]));
   endtask
 
-  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    tap_command(TAP_DR, length, data_in, data_out);
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
+                        input int split = 0);
+    tap_command(TAP_DR, length, data_in, data_out, split);
+  endtask
+
+  task automatic tap_ir_paused(input logic [3:0] instruction, input int split);
+    logic [63:0] captured;
+    tap_command(TAP_IR, 4, 64'(instruction), captured, split);
+    if (captured[3:0] !== 4'b0001)
+      fail($sformatf("Capture-IR loaded %b", captured[3:0]));
+  endtask
+
+  task automatic tap_empty_scan(input int kind);
+    logic [63:0] ignored;
+    tap_command(kind, 0, 0, ignored);
   endtask
 
   task automatic check_idcode(string when);

@@ -235,6 +235,7 @@
   longint      store_accept_at [int unsigned];
   longint      ld_accept_edge [logic [31:0]];
   longint      key_fill_edge [key_t];
+  longint      key_request_at [key_t];
   bit          bist_watch = 0;
   longint      bist_low_run = 0;
   longint      bist_low_max = 0;
@@ -314,6 +315,9 @@
   int unsigned fill_ready_low_run = 0;
   int unsigned fill_ready_low_max = 0;
   bit          watch_ready_runs = 0;
+  longint      fill_ready_low_cycles [$];
+  int unsigned wb_run = 0;
+  int unsigned wb_runs [$];
   longint      last_progress = 0;
   int unsigned max_parked_seen = 0;
 
@@ -674,6 +678,7 @@
                      key_text(key), cycle - key_fills[key], hold_min, late_wait_max));
     if (l2_req_id >= limit_enforced)
       fail($sformatf("request with id %0d while MSHR_LIMIT is %0d", l2_req_id, limit_enforced));
+    key_request_at[key] = cycle;
     request.id = l2_req_id;
     request.line = l2_req_line;
     request.sector = l2_req_sector;
@@ -1090,6 +1095,14 @@
       fill_ready_low_run = l2_fill_ready ? 0 : fill_ready_low_run + 1;
       if (fill_ready_low_run > fill_ready_low_max)
         fill_ready_low_max = fill_ready_low_run;
+      if (!l2_fill_ready)
+        fill_ready_low_cycles.push_back(cycle);
+      if (lsu_wb_valid)
+        wb_run++;
+      else if (wb_run > 0) begin
+        wb_runs.push_back(wb_run);
+        wb_run = 0;
+      end
     end
 
     if ($test$plusargs("trace") && cycle == trace_from) begin

@@ -187,6 +187,29 @@
       fail($sformatf("%s: first load after release was not answered by the block", what));
   endtask
 
+  // In test_mode the reset synchronizers pass the reset port straight through, so the readys
+  // come up at the first clk edge after rst_n rises instead of two edges on.
+  task automatic case_test_mode_reset();
+    int unsigned seq;
+    test_mode = 1'b1;
+    core_reset(4);
+    @(posedge clk);
+    #(clk_period * 0.2);
+    if (!lsu_st_ready || !lsu_ld_ready || !l2_fill_ready)
+      fail($sformatf("test_mode: readys not up at the first clk edge after rst_n: st %b ld %b fill %b",
+                     lsu_st_ready, lsu_ld_ready, l2_fill_ready));
+
+    // leave test_mode only once the synchronizer has released too
+    clk_cycles(4);
+    test_mode = 1'b0;
+    clk_cycles(4);
+    if (!lsu_st_ready || !lsu_ld_ready || !l2_fill_ready)
+      fail("readys fell when test_mode returned to 0");
+    seq = queue_store(new_line(), 2'd2, 32'h00FF_0000);
+    wait_store(seq);
+    drain();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic slverr;
@@ -256,6 +279,7 @@
     gen_random = 0;
     drain();
     check_counters("after all resets");
+    case_test_mode_reset();
   endtask
 
   // limits run
@@ -351,18 +375,31 @@
       void'(queue_load(steady, 2'(k % 4), random_lanes(), random_offsets(), 2'd1, 1'b1));
     ld_ready_low_max = 0;
     ld_ready_low_run = 0;
+    wb_run = 0;
+    wb_runs.delete();
     watch_ready_runs = 1;
     clk_cycles(140);
     watch_ready_runs = 0;
     $display("wakeup burst with PARK_AGE %0d: lsu_ld_ready low for at most %0d cycles", age, ld_ready_low_max);
     if (ld_ready_low_max > age + 2)
       fail($sformatf("park write held %0d cycles behind wakeups with PARK_AGE %0d", ld_ready_low_max, age));
+
+    // A park write stops the picker only after losing the port PARK_AGE times in a row, so
+    // every run of responses that a gap ends, bar the last of the burst, is that long.
+    if (wb_runs.size() < 3)
+      fail($sformatf("wakeup burst with PARK_AGE %0d: only %0d runs of responses, parking never took the port",
+                     age, wb_runs.size()));
+    for (int i = 0; i + 1 < wb_runs.size(); i++)
+      if (wb_runs[i] < age)
+        fail($sformatf("wakeup burst with PARK_AGE %0d: the picker stopped after %0d responses", age, wb_runs[i]));
     drain();
   endtask
 
   task automatic case_late_stores(int unsigned wait_limit);
     line_t lines [16];
     longint first_fill;
+    int unsigned probes [$];
+    int late_probes = 0;
     set_limit(REG_LATE_WAIT, wait_limit, wait_limit);
     fill_hold_all = 1;
     foreach (lines[i]) begin
@@ -380,12 +417,14 @@
       release_fill(key_of(lines[i / 4], 2'(i % 4)), first_fill + i);
     fill_in_order = 1;
 
-    // a store to a sector one edge after its fill: lookup before the L1 write, too late for the merge
-    for (int i = 1; i < 64; i += 16)
-      void'(queue_store(lines[i / 4], 2'(i % 4), 32'hFF00_0000, first_fill + i + 1));
+    // A store to a sector one edge after its fill: lookup before the L1 write, too late for the
+    // merge. Each late store before it takes one fill slot, which delays the later fills by a cycle.
+    for (int i = 1; i < 64; i += wait_limit + 9)
+      probes.push_back(queue_store(lines[i / 4], 2'(i % 4), 32'hFF00_0000, first_fill + i + 1 + probes.size()));
     late_latency_max = 0;
     fill_ready_low_max = 0;
     fill_ready_low_run = 0;
+    fill_ready_low_cycles.delete();
     watch_ready_runs = 1;
     clk_cycles(100);
     watch_ready_runs = 0;
@@ -399,6 +438,33 @@
       fail($sformatf("l2_fill_ready low %0d cycles in a row for late stores", fill_ready_low_max));
     if (count_late == 0)
       fail("no late store write in the late-store case");
+
+    // Under sustained fills a late store leaves S2 in cycle s (one after its transfer), waits
+    // LATE_WAIT cycles in its register from cycle s + 1, and is written by cycle s + LATE_WAIT + 6.
+    foreach (probes[i]) begin
+      int unsigned seq = probes[i];
+      longint left;
+      longint landed;
+      longint dropped = -1;
+      if (!store_how.exists(seq) || store_how[seq] != LATE)
+        continue;
+      late_probes++;
+      left = store_accept_at[seq] + 1;
+      landed = store_done_at[seq];
+      foreach (fill_ready_low_cycles[k])
+        if (dropped < 0 && fill_ready_low_cycles[k] > left && fill_ready_low_cycles[k] <= landed)
+          dropped = fill_ready_low_cycles[k];
+      $display("late store %0d with LATE_WAIT %0d: S2 in cycle %0d, l2_fill_ready low in cycle %0d, written in cycle %0d",
+               seq, wait_limit, left, dropped, landed);
+      if (landed - left > longint'(wait_limit) + 6)
+        fail($sformatf("late store %0d left S2 in cycle %0d and was written in cycle %0d, beyond LATE_WAIT %0d + 6",
+                       seq, left, landed, wait_limit));
+      if (dropped >= 0 && dropped - left < longint'(wait_limit) + 1)
+        fail($sformatf("l2_fill_ready fell in cycle %0d for late store %0d, which entered its register in cycle %0d, before LATE_WAIT %0d cycles of waiting",
+                       dropped, seq, left + 1, wait_limit));
+    end
+    if (late_probes == 0)
+      fail("no store one edge after its fill became a late store");
   endtask
 
   task automatic test_limits();
@@ -492,6 +558,19 @@
     check_bypass(4'b0110);
     check_bypass(4'b0000);
 
+    // Shifts broken by a stay in Pause continue where they stopped, and a scan without a shift
+    // updates what Capture loaded: 0001 (IDCODE) for the instruction
+    tap_ir_paused(IR_BYPASS, 2);
+    tap_dr(41, 64'h0000_00A5_C3F0_0F96, value, 17);
+    if (value[0] !== 1'b0 || value[40:1] !== 40'hA5_C3F0_0F96)
+      fail($sformatf("BYPASS shifted through a pause gave %h", value[40:0]));
+    tap_empty_scan(TAP_EMPTY_IR);
+    tap_dr(32, 64'h0, value, 12);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("IDCODE after an instruction scan without a shift, read through a pause: %h", value[31:0]));
+    tap_empty_scan(TAP_EMPTY_DR);
+    check_idcode("after a data scan without a shift");
+
     // MBIST_CTRL captures the request, low before any start
     tap_ir(IR_MBIST_CTRL);
     tap_dr(1, 64'h0, value);
@@ -532,9 +611,9 @@
     run_bist("BIST on an idle block", status);
     bist_figure = status[27:12];
 
-    // the march is 1,792 operation cycles, plus a few to start, flush and report
-    if (bist_figure < 1792 || bist_figure > 1850)
-      fail($sformatf("BIST on an idle block took %0d cycles, the specification's march takes 1,792 and a few", bist_figure));
+    // the march is 1,792 operation cycles, and a run on an idle block takes 1,800 in all
+    if (bist_figure != 1800)
+      fail($sformatf("BIST on an idle block took %0d cycles, the interface gives 1,800", bist_figure));
     $display("FIGURE bist_cycles %0d", bist_figure);
 
     // the block works normally afterwards
@@ -924,4 +1003,528 @@
     case_reset_stray();
     case_resets_around_bist();
     check_counters("after the review cases");
+  endtask
+
+  // timing run
+  task automatic wait_new_request(key_t key, longint after, int limit, output longint at);
+    longint start = cycle;
+    while (!(key_request_at.exists(key) && key_request_at[key] > after) && cycle - start < limit)
+      @(posedge clk);
+    if (key_request_at.exists(key) && key_request_at[key] > after)
+      at = key_request_at[key];
+    else
+      at = -1;
+  endtask
+
+  // With MSHR_LIMIT at 1, a store to line B waits in S2 until line A retires. A's MSHR cannot be
+  // free before the cycle after its counter reaches 0, and B's request follows its allocation by
+  // three cycles as it follows S2 when nothing stalls, so the request is due from four cycles
+  // after the counter's 0. The pick and the compare may take two cycles more. The cycles B waited
+  // are the delay of its request against the unstalled four cycles from its transfer.
+  task automatic check_retire_release(string what, line_t line_a, key_t key_b, int unsigned seq_b,
+                                      int unsigned hold, output longint waited);
+    longint written = line_last_write[line_a];
+    longint request_at;
+    wait_new_request(key_b, 0, hold + 200, request_at);
+    waited = 0;
+    if (request_at < 0) begin
+      fail($sformatf("%s: no request for %s within %0d cycles of line %h's last L1 write in cycle %0d (RETIRE_HOLD %0d)",
+                     what, key_text(key_b), hold + 200, line_a, written, hold));
+      return;
+    end
+    $display("%s: line %h last written in cycle %0d, the waiting store's request in cycle %0d (RETIRE_HOLD %0d)",
+             what, line_a, written, request_at, hold);
+    if (request_at < written + hold + 4 || request_at > written + hold + 6)
+      fail($sformatf("%s: request for %s in cycle %0d, expected %0d to %0d after line %h's last L1 write in cycle %0d (RETIRE_HOLD %0d)",
+                     what, key_text(key_b), request_at, hold + 4, hold + 6, line_a, written, hold));
+    waited = request_at - (store_accept_at[seq_b] + 4);
+  endtask
+
+  // The stall counter over 1,024, counted exactly
+  task automatic case_stall_count();
+    line_t line_a = new_line();
+    line_t line_b = new_line();
+    key_t key_a = key_of(line_a, 2'd0);
+    key_t key_b = key_of(line_b, 2'd1);
+    int unsigned seq_b;
+    logic [31:0] counts_before [10];
+    logic [31:0] counts_after [10];
+    longint waited;
+    read_counters(counts_before);
+    set_limit(REG_MSHR_LIMIT, 1, 1);
+    limit_enforced = 1;
+    fill_hold_all = 1;
+    void'(queue_store(line_a, 2'd0, 32'h0000_0001));
+    wait_request(key_a);
+    hold_all_requests();
+    fill_hold_all = 0;
+    seq_b = queue_store(line_b, 2'd1, 32'h0000_0010);
+    wait_store_accepted(seq_b);
+    clk_cycles(1100);
+    if (key_request_at.exists(key_b))
+      fail("stall count: the second line was requested while the only MSHR was held");
+    release_fill(key_a, cycle + 2);
+    while (!l1_holds(key_a))
+      @(posedge clk);
+    check_retire_release("stall count", line_a, key_b, seq_b, HOLD_RESET, waited);
+    drain();
+    read_counters(counts_after);
+    $display("stall count: a store waited %0d cycles for an MSHR, counter %0d before and %0d after", waited, counts_before[9], counts_after[9]);
+    if (counts_after[9] - counts_before[9] != waited)
+      fail($sformatf("stall counter went from %0d to %0d, the store waited %0d cycles for an MSHR",
+                     counts_before[9], counts_after[9], waited));
+    restore_limits();
+  endtask
+
+  // A late store keeps its line until RETIRE_HOLD has passed after the store's own L1 write
+  task automatic case_retire_after_late_store(int unsigned hold);
+    line_t line_a = new_line();
+    line_t line_b = new_line();
+    key_t key_a = key_of(line_a, 2'd0);
+    key_t key_b = key_of(line_b, 2'd2);
+    int unsigned late;
+    int unsigned seq_b;
+    longint fill_edge;
+    longint waited;
+    set_limit(REG_RETIRE_HOLD, hold, hold);
+    set_limit(REG_MSHR_LIMIT, 1, 1);
+    limit_enforced = 1;
+    fill_hold_all = 1;
+    void'(queue_store(line_a, 2'd0, 32'h0000_0001));
+    wait_request(key_a);
+    hold_all_requests();
+    fill_hold_all = 0;
+    fill_edge = cycle + 6;
+    release_fill(key_a, fill_edge);
+    late = queue_store(line_a, 2'd0, 32'h0000_0100, fill_edge + 1);
+    seq_b = queue_store(line_b, 2'd2, 32'h0000_0001, fill_edge + 2);
+    wait_store(late, 200);
+    if (!store_how.exists(late) || store_how[late] != LATE)
+      fail("retire after a late store: the store one edge after the fill was not a late store");
+    check_retire_release("retire after a late store", line_a, key_b, seq_b, hold, waited);
+    drain();
+    restore_limits();
+  endtask
+
+  // A merged sector that L1 drops after the hold is fetched again by the next load alone
+  task automatic case_refetch_after_hold(int unsigned hold);
+    line_t line = new_line();
+    key_t key0 = key_of(line, 2'd0);
+    key_t key1 = key_of(line, 2'd1);
+    logic [31:0] tag;
+    longint written;
+    longint request_at;
+    set_limit(REG_RETIRE_HOLD, hold, hold);
+    fill_hold_all = 1;
+    void'(queue_store(line, 2'd0, 32'h0000_0003));
+    void'(queue_store(line, 2'd1, 32'h0000_0003));
+    wait_request(key0);
+    wait_request(key1);
+    hold_all_requests();
+    fill_hold_all = 0;
+    release_fill(key0, cycle + 2);
+    while (!l1_holds(key0))
+      @(posedge clk);
+    written = line_last_write[line];
+    until_cycle(written + hold + 1);
+    l1_evict(key0);
+    tag = queue_load(line, 2'd0, 32'hFFFF_FFFF, random_offsets(), 2'd2, 1'b0);
+    wait_new_request(key0, written, hold + 300, request_at);
+    $display("refetch after the hold: line written in cycle %0d, sector requested again in cycle %0d (RETIRE_HOLD %0d)",
+             written, request_at, hold);
+    if (request_at < 0)
+      fail($sformatf("refetch after the hold: %s not requested again within %0d cycles of its L1 write in cycle %0d",
+                     key_text(key0), hold + 300, written));
+    else if (request_at <= written + hold || request_at > written + hold + num_mshr + 12)
+      fail($sformatf("refetch after the hold: %s requested again in cycle %0d, its line last written in cycle %0d (RETIRE_HOLD %0d)",
+                     key_text(key0), request_at, written, hold));
+    wait_load(tag, 400);
+    release_fill(key1, cycle + 2);
+    drain();
+    restore_limits();
+  endtask
+
+  // Sector 0 merges and its line's counter runs out, but requests in the block hold the retire
+  // check back until the fill of sector 1 loads the counter again. Sector 0 stays merged, yet
+  // L1 may have dropped it, so a store to it must request it again rather than write it late.
+  task automatic case_kept_after_hold(int unsigned hold);
+    line_t line = new_line();
+    key_t key0 = key_of(line, 2'd0);
+    key_t key1 = key_of(line, 2'd1);
+    key_t key2 = key_of(line, 2'd2);
+    logic [31:0] probe;
+    int unsigned seq;
+    longint written;
+    set_limit(REG_RETIRE_HOLD, hold, hold);
+    fill_hold_all = 1;
+    void'(queue_store(line, 2'd0, 32'h0000_0001));
+    void'(queue_store(line, 2'd1, 32'h0000_0001));
+    wait_request(key0);
+    wait_request(key1);
+    hold_all_requests();
+    fill_hold_all = 0;
+    fill_hold_new = 1;
+    release_fill(key0, cycle + 2);
+    while (!l1_holds(key0))
+      @(posedge clk);
+    written = line_last_write[line];
+
+    // loads to sector 2 in the port register and L2 around the counter's 0, and the fill of
+    // sector 1 written two cycles after it
+    release_fill(key1, written + hold - 1);
+    for (int k = 0; k < 5; k++)
+      void'(queue_load(line, 2'd2, 32'h1, '0, 2'd0, 1'b0, written + hold - 1));
+    until_cycle(written + hold + 1);
+    l1_evict(key0);
+    wait_request(key2, 40);
+    fill_hold_new = 0;
+    while (line_last_write[line] == written && cycle < written + hold + 40)
+      @(posedge clk);
+    if (line_last_write[line] != written + hold + 2)
+      fail($sformatf("kept flag: sector 1 written in cycle %0d, meant for %0d", line_last_write[line], written + hold + 2));
+
+    probe = queue_load(line, 2'd0, 32'h1, '0, 2'd0, 1'b0);
+    seq = queue_store(line, 2'd0, 32'h0000_0F00, cycle + 4);
+    wait_store(seq, 400);
+    wait_load(probe, 400);
+    if (!load_replays.exists(probe))
+      fail("kept flag: sector 0 was no longer merged, so the case did not arise");
+    if (store_how.exists(seq) && store_how[seq] != MERGED)
+      fail("kept flag: a store to a merged sector whose hold had once run out was not requested again");
+    drain();
+    restore_limits();
+  endtask
+
+  // A load whose park write meets its sector's update. Two earlier fills each wake one load
+  // through buffer entries 0 and 1, which leaves those references in parked entries 0 and 1. A
+  // load parked by F1 gives the fill a buffer entry, and the probe load, accepted at the fill's
+  // edge plus an offset, takes the next parked entry.
+  task automatic case_park_in_update();
+    for (int offset = -1; offset <= 3; offset++) begin
+      line_t first = new_line();
+      line_t second = new_line();
+      line_t line = new_line();
+      key_t key = key_of(line, 2'd0);
+      logic [31:0] tag;
+      longint fill_edge;
+      longint start;
+      longint accepted;
+      fill_hold_all = 1;
+      void'(queue_load(first, 2'd0, 32'h1, '0, 2'd2, 1'b0));
+      void'(queue_load(second, 2'd0, 32'h1, '0, 2'd2, 1'b0));
+      wait_request(key_of(first, 2'd0));
+      wait_request(key_of(second, 2'd0));
+      hold_all_requests();
+      fill_hold_all = 0;
+      release_fill(key_of(first, 2'd0), cycle + 2);
+      release_fill(key_of(second, 2'd0), cycle + 3);
+      drain();
+
+      fill_hold_all = 1;
+      void'(queue_load(line, 2'd0, 32'hFFFF_FFFF, random_offsets(), 2'd2, 1'b0));
+      wait_request(key);
+      hold_all_requests();
+      fill_hold_all = 0;
+      clk_cycles(4);
+      fill_edge = cycle + 6;
+      release_fill(key, fill_edge);
+      tag = queue_load(line, 2'd0, 32'hFFFF_FFFF, random_offsets(), 2'd2, 1'b1, fill_edge + offset);
+      start = cycle;
+      while (!ld_accept_edge.exists(tag) && cycle - start < 100)
+        @(posedge clk);
+      accepted = ld_accept_edge.exists(tag) ? ld_accept_edge[tag] : -1;
+      wait_load(tag, 400);
+      $display("park at the update: load accepted at edge %0d, fill at edge %0d, %s", accepted, fill_edge,
+               load_replays.exists(tag) ? "replayed" : "answered");
+      if (accepted != fill_edge + offset)
+        fail($sformatf("park at the update: probe accepted at edge %0d, meant for %0d", accepted, fill_edge + offset));
+      else if (offset <= 1 && (load_replays.exists(tag) || !load_how.exists(tag) || load_how[tag] != ANSWERED))
+        fail($sformatf("park at the update: load accepted %0d edges after its fill, parked by F3 behind a load that gave the fill a buffer entry, was not answered with data",
+                       offset));
+      else if (offset >= 2 && !load_replays.exists(tag))
+        fail($sformatf("park at the update: load accepted %0d edges after its fill, after F3, was not replayed", offset));
+      drain();
+    end
+  endtask
+
+  // MSHR_LIMIT below NUM_MSHR: exactly that many lines are requested
+  task automatic case_mshr_limit(int unsigned limit);
+    bit [31:0] ids;
+    set_limit(REG_MSHR_LIMIT, limit, limit);
+    limit_enforced = limit;
+    fill_hold_all = 1;
+    for (int i = 0; i < limit + 3; i++)
+      void'(queue_store(new_line(), 2'(i % 4), 32'h1 << i));
+    clk_cycles(80);
+    ids = '0;
+    foreach (l2_out[i])
+      ids[l2_out[i].id] = 1'b1;
+    if (l2_out.size() != limit || ids != (32'h1 << limit) - 1)
+      fail($sformatf("MSHR_LIMIT %0d: %0d requests over ids %h", limit, l2_out.size(), ids));
+    fill_hold_all = 0;
+    drain();
+    restore_limits();
+  endtask
+
+  // Lines whose only sector waits for a held fill keep MSHRs 0 to count - 1, so the next
+  // allocation takes index count. Each is allocated by a store with mask 0.
+  line_t fillers [$];
+
+  task automatic hold_mshrs_below(int count);
+    while (fillers.size() < count) begin
+      line_t line = new_line();
+      key_t key = key_of(line, 2'd3);
+      int index;
+      fill_hold_new = 1;
+      void'(queue_store(line, 2'd3, 32'h0));
+      wait_request(key, 200);
+      fill_hold_new = 0;
+      index = request_index(key);
+      if (index >= 0 && l2_out[index].id != fillers.size())
+        fail($sformatf("line for MSHR %0d got id %0d, not the lowest free index", fillers.size(), l2_out[index].id));
+      fillers.push_back(line);
+    end
+  endtask
+
+  task automatic release_fillers();
+    foreach (fillers[i])
+      release_fill(key_of(fillers[i], 2'd3), cycle + 2 + i);
+    fillers.delete();
+    drain();
+  endtask
+
+  // the requests of a new line at the index just above the fillers
+  task automatic allocate_at_fillers(line_t line, bit [3:0] sectors);
+    for (int s = 0; s < 4; s++)
+      if (sectors[s])
+        void'(queue_store(line, 2'(s), 32'h1 << (4 * s)));
+    for (int s = 0; s < 4; s++)
+      if (sectors[s]) begin
+        int index;
+        wait_request(key_of(line, 2'(s)), 200);
+        index = request_index(key_of(line, 2'(s)));
+        if (index >= 0 && l2_out[index].id != fillers.size())
+          fail($sformatf("line %h got id %0d, expected MSHR %0d", line, l2_out[index].id, fillers.size()));
+      end
+  endtask
+
+  // The merged sectors of a line on the MSHR above the fillers return to idle once its counter
+  // has run out, with another sector still requested and a late store among its writes, so loads
+  // after L1 has dropped them fetch them again.
+  task automatic refetch_at_index(int unsigned hold, logic [1:0] busy);
+    line_t line = new_line();
+    key_t busy_key = key_of(line, busy);
+    logic [1:0] merged [3];
+    logic [31:0] tags [$];
+    int unsigned late;
+    longint fill_edge;
+    longint written;
+    for (int k = 0; k < 3; k++)
+      merged[k] = busy + 2'(k + 1);
+    fill_hold_new = 1;
+    allocate_at_fillers(line, 4'hF);
+    fill_hold_new = 0;
+    fill_edge = cycle + 4;
+    for (int k = 0; k < 3; k++)
+      release_fill(key_of(line, merged[k]), fill_edge + k);
+    late = queue_store(line, merged[0], 32'h0000_0100, fill_edge + 1);
+    wait_store(late, 200);
+    if (store_how.exists(late) && store_how[late] != LATE)
+      fail($sformatf("MSHR %0d: a store one edge after its fill was not a late store", fillers.size()));
+    for (int k = 0; k < 3; k++)
+      while (!l1_holds(key_of(line, merged[k])) && cycle < fill_edge + 40)
+        @(posedge clk);
+    written = line_last_write[line];
+    until_cycle(written + hold + 1);
+    for (int k = 0; k < 3; k++) begin
+      l1_evict(key_of(line, merged[k]));
+      tags.push_back(queue_load(line, merged[k], 32'h3, random_offsets(), 2'd1, 1'b0));
+    end
+    for (int k = 0; k < 3; k++) begin
+      key_t key = key_of(line, merged[k]);
+      longint request_at;
+      wait_new_request(key, written, hold + 100, request_at);
+      if (request_at < 0 || request_at <= written + hold || request_at > written + hold + num_mshr + 12)
+        fail($sformatf("MSHR %0d: %s, merged and dropped by L1 after its line's last write in cycle %0d, requested again in cycle %0d (RETIRE_HOLD %0d)",
+                       fillers.size(), key_text(key), written, request_at, hold));
+    end
+    foreach (tags[k])
+      wait_load(tags[k], 300);
+    release_fill(busy_key, cycle + 2);
+    while (!l1_holds(busy_key) && cycle < written + hold + 400)
+      @(posedge clk);
+    until_cycle(line_last_write[line] + hold + 12);
+  endtask
+
+  // Kept flags on the MSHR above the fillers: two merged sectors outlive the counter while loads
+  // to a third sector hold the retire check back, and the fill of the fourth loads the counter
+  // again. Stores to the two merged sectors must then request them again.
+  task automatic kept_at_index(int unsigned hold, logic [1:0] touch);
+    line_t line = new_line();
+    logic [1:0] blocker = touch + 2'd1;
+    logic [1:0] merged [2];
+    logic [31:0] probes [$];
+    int unsigned seqs [$];
+    longint written;
+    merged[0] = touch + 2'd2;
+    merged[1] = touch + 2'd3;
+    fill_hold_new = 1;
+    allocate_at_fillers(line, (4'h1 << touch) | (4'h1 << merged[0]) | (4'h1 << merged[1]));
+    release_fill(key_of(line, merged[0]), cycle + 3);
+    release_fill(key_of(line, merged[1]), cycle + 4);
+    while (!(l1_holds(key_of(line, merged[0])) && l1_holds(key_of(line, merged[1]))))
+      @(posedge clk);
+    written = line_last_write[line];
+    release_fill(key_of(line, touch), written + hold - 1);
+    for (int k = 0; k < 5; k++)
+      void'(queue_load(line, blocker, 32'h1, '0, 2'd0, 1'b0, written + hold - 1));
+    until_cycle(written + hold + 1);
+    l1_evict(key_of(line, merged[0]));
+    l1_evict(key_of(line, merged[1]));
+    wait_request(key_of(line, blocker), 40);
+    fill_hold_new = 0;
+    while (line_last_write[line] == written && cycle < written + hold + 40)
+      @(posedge clk);
+    if (line_last_write[line] != written + hold + 2)
+      fail($sformatf("MSHR %0d: sector %0d written in cycle %0d, meant for %0d", fillers.size(), touch,
+                     line_last_write[line], written + hold + 2));
+    for (int k = 0; k < 2; k++)
+      probes.push_back(queue_load(line, merged[k], 32'h1, '0, 2'd0, 1'b0));
+    for (int k = 0; k < 2; k++)
+      seqs.push_back(queue_store(line, merged[k], 32'h0000_0F00, cycle + 4));
+    for (int k = 0; k < 2; k++) begin
+      wait_store(seqs[k], 400);
+      wait_load(probes[k], 400);
+      if (!load_replays.exists(probes[k]))
+        fail($sformatf("MSHR %0d: sector %0d was no longer merged, so the kept-flag case did not arise",
+                       fillers.size(), merged[k]));
+      if (store_how.exists(seqs[k]) && store_how[seqs[k]] != MERGED)
+        fail($sformatf("MSHR %0d: a store to sector %0d, merged and its hold once run out, was not requested again",
+                       fillers.size(), merged[k]));
+    end
+    release_fill(key_of(line, blocker), cycle + 2);
+    while (cycle < line_last_write[line] + 4 || st_pending.size() > 0 || ld_out.size() > 0)
+      @(posedge clk);
+    until_cycle(line_last_write[line] + hold + 12);
+  endtask
+
+  task automatic case_every_mshr();
+    set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
+    clk_cycles(HOLD_RESET + 20);
+    for (int index = 0; index < num_mshr; index++) begin
+      hold_mshrs_below(index);
+      refetch_at_index(HOLD_MIN, 2'd3);
+      refetch_at_index(HOLD_MIN, 2'd0);
+    end
+    release_fillers();
+    clk_cycles(HOLD_MIN + 20);
+    for (int index = 0; index < num_mshr; index++) begin
+      hold_mshrs_below(index);
+      kept_at_index(HOLD_MIN, 2'd2);
+      kept_at_index(HOLD_MIN, 2'd0);
+    end
+    release_fillers();
+    restore_limits();
+  endtask
+
+  // A line with only a requested sector is not due to retire, so loads joining it one per cycle
+  // after its counter has run out never close the LSU ports. Every MSHR holds such a line, and
+  // eight loads go to each in turn, half the lines at a time for the parked entries.
+  task automatic case_requested_lines_not_due();
+    line_t lines [$];
+    clk_cycles(HOLD_RESET + 20);
+    fill_hold_new = 1;
+    for (int i = 0; i < num_mshr; i++) begin
+      lines.push_back(new_line());
+      void'(queue_store(lines[i], 2'd0, 32'h0));
+    end
+    for (int i = 0; i < num_mshr; i++)
+      wait_request(key_of(lines[i], 2'd0), 200);
+    fill_hold_new = 0;
+    clk_cycles(HOLD_RESET + 8);
+    for (int half = 0; half < 2; half++) begin
+      logic [31:0] tags [$];
+      longint start = cycle;
+      int first = half * num_mshr / 2;
+      int last = (half + 1) * num_mshr / 2;
+      for (int i = first; i < last; i++)
+        for (int k = 0; k < 8; k++)
+          tags.push_back(queue_load(lines[i], 2'd0, random_lanes(), random_offsets(), 2'(urange(4)), chance(50)));
+      while (!ld_accept_edge.exists(tags[tags.size() - 1]) && cycle - start < 400)
+        @(posedge clk);
+      if (!ld_accept_edge.exists(tags[tags.size() - 1]) || !ld_accept_edge.exists(tags[0]))
+        fail($sformatf("requested lines: %0d loads not accepted within 400 cycles", tags.size()));
+      else if (ld_accept_edge[tags[tags.size() - 1]] - ld_accept_edge[tags[0]] != tags.size() - 1)
+        fail($sformatf("requested lines: %0d loads that all park took %0d cycles to be accepted, lsu_ld_ready fell",
+                       tags.size(), ld_accept_edge[tags[tags.size() - 1]] - ld_accept_edge[tags[0]] + 1));
+      for (int i = first; i < last; i++)
+        release_fill(key_of(lines[i], 2'd0), cycle + 2 + i - first);
+      while (ld_out.size() > 0 && cycle - start < 1000)
+        @(posedge clk);
+    end
+    drain();
+  endtask
+
+  // The probe load parks in the update cycle of its sector into every parked entry from 1 to 127
+  // in turn, behind loads parked on a held sector below it and a helper load that gives the fill
+  // a buffer entry. Entries above the probe are still unused, so a reference the park misses
+  // shows as a replay.
+  task automatic case_park_every_entry();
+    line_t held = new_line();
+    key_t held_key = key_of(held, 2'd0);
+    int parked = 0;
+    set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
+    for (int entry = 1; entry < PARK_ENTRIES; entry++) begin
+      line_t line = new_line();
+      key_t key = key_of(line, 2'd0);
+      logic [31:0] helper;
+      logic [31:0] probe;
+      longint fill_edge;
+      while (parked < entry - 1) begin
+        fill_hold_new = 1;
+        void'(queue_load(held, 2'd0, 32'h1, '0, 2'd0, 1'b0));
+        parked++;
+        wait_accepted_loads(parked);
+        fill_hold_new = 0;
+      end
+      fill_hold_new = 1;
+      helper = queue_load(line, 2'd0, 32'h1, '0, 2'd2, 1'b0);
+      wait_request(key, 200);
+      fill_hold_new = 0;
+      fill_edge = cycle + 4;
+      release_fill(key, fill_edge);
+      probe = queue_load(line, 2'd0, 32'hFFFF_FFFF, random_offsets(), 2'd2, 1'b1, fill_edge + 1);
+      wait_load(helper, 200);
+      wait_load(probe, 200);
+      if (!ld_accept_edge.exists(probe) || ld_accept_edge[probe] != fill_edge + 1)
+        fail($sformatf("park in entry %0d: probe not accepted one edge after its fill at edge %0d", entry, fill_edge));
+      else if (load_replays.exists(probe) || !load_how.exists(probe) || load_how[probe] != ANSWERED)
+        fail($sformatf("park in entry %0d: a load parked in its sector's update cycle, behind a load that gave the fill a buffer entry, was not answered with data",
+                       entry));
+    end
+    release_fill(held_key, cycle + 2);
+    drain();
+    restore_limits();
+  endtask
+
+  task automatic test_timing();
+    fill_delay_min = 4;
+    fill_delay_span = 12;
+    case_park_every_entry();
+    case_stall_count();
+    case_retire_after_late_store(HOLD_RESET);
+    case_retire_after_late_store(40);
+    case_refetch_after_hold(HOLD_RESET);
+    case_kept_after_hold(40);
+    case_every_mshr();
+    case_requested_lines_not_due();
+    case_park_in_update();
+    case_mshr_limit(5);
+    case_mshr_limit(6);
+    case_late_stores(2);
+    case_late_stores(7);
+    case_late_stores(15);
+    case_wakeup_burst(15);
+    restore_limits();
+    check_counters("after the timing cases");
   endtask

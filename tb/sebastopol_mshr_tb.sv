@@ -180,6 +180,48 @@ module sebastopol_mshr_tb;
 
   always @(posedge clk) rst_at_edge <= rst_n;
 
+  // Every clk output comes from a flop on the rising edge, so it must hold from just after one
+  // rising edge until the next. The step samples at the falling edge, where a flop clocked on
+  // the wrong edge would race it, so a copy taken after the rising edge is compared with the
+  // outputs just after the falling edge.
+  typedef struct packed {
+    logic [1023:0] wb_data;
+    logic [575:0]  tex;
+    logic [364:0]  l1_wr;
+    logic [49:0]   l2;
+    logic [68:0]   lsu;
+  } clk_outputs_t;
+
+  function automatic clk_outputs_t clk_outputs();
+    clk_outputs_t now;
+    now.wb_data = lsu_wb_data;
+    now.tex = tex_out;
+    now.l1_wr = {l1_wr_valid, l1_wr_line, l1_wr_sector, l1_wr_data, l1_wr_byte_en, l1_wr_dirty, l1_wr_fill};
+    now.l2 = {l2_req_valid, l2_req_line, l2_req_sector, l2_req_id, l2_fill_ready};
+    now.lsu = {lsu_st_ready, lsu_st_idle, lsu_ld_ready, lsu_wb_valid, lsu_wb_replay, lsu_wb_lane_valid, lsu_wb_tag};
+    return now;
+  endfunction
+
+  initial begin
+    clk_outputs_t early;
+    clk_outputs_t late;
+    bit in_reset;
+    forever begin
+      @(posedge clk);
+      #(clk_period * 0.1);
+      early = clk_outputs();
+      in_reset = !rst_n;
+      @(negedge clk);
+      #(clk_period * 0.1);
+      late = clk_outputs();
+      if (!in_reset && rst_n && late !== early)
+        fail($sformatf("clk outputs changed between rising edges:%s%s%s%s%s",
+                       late.wb_data !== early.wb_data ? " lsu_wb_data" : "", late.tex !== early.tex ? " tex_out" : "",
+                       late.l1_wr !== early.l1_wr ? " l1_wr_*" : "", late.l2 !== early.l2 ? " l2_*" : "",
+                       late.lsu !== early.lsu ? " lsu_*" : ""));
+    end
+  end
+
   always @(negedge pclk) apb_step();
 
   // run selection
@@ -205,6 +247,7 @@ module sebastopol_mshr_tb;
       "limits":   test_limits();
       "bist":     test_bist();
       "review":   test_review();
+      "timing":   test_timing();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
