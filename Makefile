@@ -14,8 +14,10 @@ LOGS := $(BUILD)/logs/asap7/$(DESIGN)/base
 # usable so that repair can size them.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
-# Fixed threads and seed, so that runs repeat
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Fixed threads and seed, so that runs repeat. ORFS runs its steps one at a
+# time: some write a second file as a side effect that a parallel make would
+# look for too early, so -j1 keeps a caller's job server out of it.
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) \
