@@ -10,8 +10,8 @@ ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) with nine SRAMs, full scan and memory BIST
 ![Detailed placement of run 5](runs/placed.png)
 
 The design is **not signed off**. The RTL, bench, protocol models, constraints and the flow
-through placement are in place. The clock tree, routing, GDS and the full sign-off run are the
-next work (see Status).
+through the clock tree are in place. Routing, GDS and the full sign-off run are the next work
+(see Status).
 
 ## Targets and results
 
@@ -23,7 +23,10 @@ next work (see Status).
 | Memory BIST, idle block | under 5,000 cycles | 1,800 cycles (RTL) | bench run `test=bist`; not yet on the routed netlist |
 | Cells | about 50,000, ceiling 100,000 | 86,220 after synthesis | runs/trial_synthesis.rst, run 5 |
 | MSHRs | 24 to 32 | 24 | runs/trial_synthesis.rst |
-| Setup at the slow corner, func | WNS at least 0 | -3.4 ps placed, ideal clocks | runs/placement.rst, run 5 |
+| Setup at the slow corner, func | WNS at least 0 | -3.4 ps placed; -37.1 ps after the clock tree | runs/placement.rst run 5, runs/clock_tree.rst run 8 |
+| Hold at the slow corner, func | at least 0 | +13.5 ps after the clock tree | runs/clock_tree.rst, run 8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run --only mutants`, commit 880fac4 |
+| Coverage of lines and branches | 90% | 99.8% and 99.7% | `signoff run --only coverage`, commit 880fac4 |
 | Utilization at the floorplan | 46% | 47% after placement | run 5 |
 | SLVT share | at most 28% of cells | 18.0% placed | `scripts/vt_share.py`, run 5 |
 | Scan chains | 16, lengths within 1% | 16 of 791 or 792 flops | run 5, `flow/scan.tcl` chain report |
@@ -33,17 +36,20 @@ next work (see Status).
 ## Status
 
 Closed: the specification and interface (doc/), the design review table, the two protocol models
-(`make model`), the RTL with 24 MSHRs, the self-checking bench (seven runs, all passing under
-`signoff run --only lock,design,bench`), the constraints of the five modes, the floorplan, grid,
-pin and scan scripts, and placement of the current RTL within 4 ps of the period.
+(`make model`), the RTL with 24 MSHRs, the self-checking bench (eight runs, all passing under
+`signoff run --only lock,design,bench`, with mutants and coverage above their bars), the
+constraints of the five modes, the floorplan, grid, pin and scan scripts, placement of the
+current RTL within 4 ps of the period, and a clock tree with hold met.
 
-Open, with the item that tracks each in `signoff/pending`:
+Open:
 
-* Mutants: the bench catches fewer than 26 of the 30 general mutants (see `signoff/pending`).
-* Coverage: not yet at 90% of lines and branches.
-* Clock tree, routing, GDS, the hand-off views and every layout, timing and deck check of the full
-  sign-off run. The first clock tree on the 32-entry netlist showed the SRAM input hold, which
-  `flow/cts.tcl` now meets by clocking the macros two tree levels early.
+* Setup after the clock tree is 37 ps short in the miss request picker, and the texture stage-2
+  clock gate sits 196 ps ahead of stage 1 on a tree of its own (runs/clock_tree.rst).
+* Routing, GDS, the hand-off views and every layout, timing and deck check of the full sign-off
+  run, with the project's own checks on the final netlist (scan shift, four-state reset, BIST and
+  fill latency on the routed netlist).
+* `MSHR_LIMIT` below 7 can deadlock the block (doc/design_review.rst, row M1). The clamp is not
+  yet in the RTL.
 
 ## Building
 
