@@ -4,8 +4,8 @@ Sebastopol-MSHR runs
 
 Each row is one flow run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C)
 on the flow's constraints unless the row says a mode, with placement parasitics. WNS and TNS are
-setup, in ps. Hold is the worst hold slack in ps. Overflow and DRC need a routed database, so no
-row has them yet. Area is the placed standard-cell and macro area.
+setup, in ps. Hold is the worst hold slack in ps. Overflow is from a global route of the
+database; DRC needs a detailed route, so no row has it yet. Area is the placed standard-cell and macro area.
 
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS         Hold    Overflow  DRC   Area (um2)
@@ -14,7 +14,7 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 2      dce2031      32      global place    --               --         --          --      --        --    --
 3      390a2af      32      detailed place  97,800           -1,819     -7,318,137  -18     --        --    15,755 (47%)
 4      390a2af      32      clock tree      --               -184       -99,473     -84     --        --    --
-5      273cfd6      24      detailed place  86,220 (synth)   -3.4       -12.9       -4.9    --        --    14,817 (47%)
+5      273cfd6      24      detailed place  86,220 (synth)   -3.4       -12.9       -4.9    0 (GRT)   --    14,817 (47%)
 6      273cfd6      24      clock tree      --               --         --          -113    --        --    --
 7      273cfd6      24      clock tree      --               --         --          -48.5   --        --    +8.9%, RSZ-0060
 8      273cfd6      24      clock tree      --               -37.1      -1,461      +13.5   --        --    48.6% util

@@ -60,17 +60,18 @@ Run 5: the current RTL
 
 The RTL with 24 MSHRs and the fixes above was synthesized and placed from scratch.
 
-================================  =================================
-Figure                            Value
-================================  =================================
-Cells after synthesis             86,220
-Global placement                  513 s, WNS -3.64 ps, TNS -12.2 ps
-Utilization                       47%
-Scan chains                       16, of 791 or 792 flops, 2 lockup latches (chain 0: tck, pclk, clk)
-Detailed placement, flow SDC      WNS -3.40 ps, TNS -12.9 ps
-Detailed placement, func mode     WNS -3.4 ps, TNS -12.9 ps, worst hold -4.9 ps
-SLVT share                        18.0% of 86,420 cells
-================================  =================================
+==================================  ==========================================================
+Figure                              Value
+==================================  ==========================================================
+Cells after synthesis               86,220
+Global placement                    513 s, WNS -3.64 ps, TNS -12.2 ps
+Utilization                         47%
+Scan chains                         16, of 791 or 792 flops, 2 lockup latches (chain 0: tck, pclk, clk)
+Detailed placement, flow SDC        WNS -3.40 ps, TNS -12.9 ps
+Detailed placement, func mode       WNS -3.4 ps, TNS -12.9 ps, worst hold -4.9 ps
+SLVT share                          18.0% of 86,420 cells
+Global route (flow/congestion.tcl)  no overflow, 37% of M2 to M7 used, 1.14 m of wire
+==================================  ==========================================================
 
 The func figures come from ``flow/mode_timing.tcl`` on ``3_place.odb`` with the sign-off
 constraint file. The worst path is the alignment network:
@@ -81,5 +82,7 @@ constraint file. The worst path is the alignment network:
    Endpoint: writeback.g_group[3].group_data[139]$_DFF_P_
    slack (VIOLATED) -3.4
 
-Placed timing is within the 5% of the period that the trial netlist aimed at. The clock tree and
+Layer use after global routing is M2 52%, M3 43%, M4 50%, M5 22%, M6 43% and M7 3%. The
+pass-through bus and the north pins leave M7 nearly free, which is room for the clock tree's
+trunks. Placed timing is within the 5% of the period that the trial netlist aimed at. The clock tree and
 routing of this database come next; neither had finished when this record was written.
