@@ -261,13 +261,15 @@ open, and the table says so.
        ``0x10000003``, and the next run passes.
    * - M1
      - Found by the message model and then in simulation. With ``MSHR_LIMIT``
-       at 1 or 2, stale requests in the skids and port registers keep every
+       at 4 or less, stale requests in the skids and port registers keep every
        allowed MSHR from retiring while the store in S2 waits to allocate,
        and nothing moves again.
      - serious
-     - Writes of ``MSHR_LIMIT`` must be clamped above the six request slots
-       ahead of the compare (to 8). The interface already tells software to
-       write 5 or more. The clamp is not yet in the RTL.
+     - Writes of ``MSHR_LIMIT`` must be clamped above the four request slots
+       ahead of the compare (a skid entry and the port register on each
+       path), that is to 5 or more. The interface already tells software to
+       write 5 or more. The clamp is not yet in the RTL. The message model,
+       whose ports hold six requests ahead of the compare, needs 7.
      - Open
      - Message model trace ``m_mshr_limit_deadlock``. No bench run yet: the
        limits run writes values of 1 to 3 and would need the new clamp.

@@ -48,8 +48,8 @@ Open:
 * Routing, GDS, the hand-off views and every layout, timing and deck check of the full sign-off
   run, with the project's own checks on the final netlist (scan shift, four-state reset, BIST and
   fill latency on the routed netlist).
-* `MSHR_LIMIT` below 7 can deadlock the block (doc/design_review.rst, row M1). The clamp is not
-  yet in the RTL.
+* `MSHR_LIMIT` of 4 or less can deadlock the block (doc/design_review.rst, row M1). The interface
+  tells software to write 5 or more; the clamp is not yet in the RTL.
 
 ## Building
 
