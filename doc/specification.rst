@@ -202,9 +202,10 @@ retire and its merged sectors cannot return to idle while the late store
 waits.
 
 An entry is eligible when its counter is 0, no late store for it waits, and
-it has a merged sector or nothing outstanding. One eligible entry per cycle
-is chosen in round-robin order and its line is read in that cycle. In the
-next cycle the line is compared with the six registers that hold accepted
+it has a merged sector or nothing outstanding. Eligibility is registered, to
+keep it off the path into the candidate's line, so one eligible entry per
+cycle is chosen in round-robin order in the cycle after it became eligible,
+and its line is read then. In the next cycle the line is compared with the six registers that hold accepted
 requests ahead of their lookup result: the skid, S1 and S2 of stores, and
 the skid, L1 and L2 of loads. When none matches, the entry retires if no
 sector is requested or closed, and otherwise returns its merged sectors to
