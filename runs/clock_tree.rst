@@ -80,3 +80,22 @@ The worst setup paths end in the miss request register (``requests.l2_req_line[*
 ``requests.picker.after_last[*]``), 30 to 37 ps short. The skew report shows the texture stage-2
 clock gate clocked 196 ps ahead of stage 1, since the tree builder puts the 12 clock gates on a
 tree of their own. Both are the next clock-tree work, before routing.
+
+Shift mode after the tree
+=========================
+
+``flow/mode_timing.tcl`` in shift mode on run 8 meets setup but not hold:
+
+.. code-block:: text
+
+   Endpoint                                                  Required  Actual   Slack
+   bist.request_sync.first$_SDFF_PN1_/D (SDFHx1_ASAP7_75t_L)   415.90  162.20 -253.70 (VIOLATED)
+   registers.limits_crossing.dst_data[2]$_SDFFE_PN1P_/D        418.32  172.98 -245.33 (VIOLATED)
+   registers.limits_crossing.request_sync.first$_SDFF_PN0_/D   412.33  182.63 -229.70 (VIOLATED)
+
+In shift the tester drives ``clk``, ``pclk`` and ``tck`` from one source, so the crossings' data
+inputs are timed as synchronous paths. The ``tck`` and ``pclk`` trees reach their flops in about
+80 ps and the ``clk`` tree in about 411 ps, hence the 250 ps. While ``scan_en`` is 1 these D
+inputs are not captured, and the chains themselves cross the domains through the lockup latches.
+Either the shift constraints say so, with a written reason, or the small trees are balanced
+against the core tree. Both are open.
