@@ -45,6 +45,8 @@ Open:
 
 * Setup after the clock tree is 37 ps short in the miss request picker, and the texture stage-2
   clock gate sits 196 ps ahead of stage 1 on a tree of its own (runs/clock_tree.rst).
+* In shift mode the crossings' data inputs miss hold by up to 254 ps after the tree, since the
+  tck and pclk trees are much shorter than the core tree (runs/clock_tree.rst).
 * Routing, GDS, the hand-off views and every layout, timing and deck check of the full sign-off
   run, with the project's own checks on the final netlist (scan shift, four-state reset, BIST and
   fill latency on the routed netlist).
