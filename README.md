@@ -65,7 +65,9 @@ Open:
 | `make signoff` | the whole flow and the full sign-off run |
 | `make mode-timing DATABASE=...` | slow-corner timing of each mode on a placed database |
 
-The test command is `make ci`; `.ci/run` installs pytest and calls it.
+The test command is `make ci`; `.ci/run` installs pytest and calls it. From a fresh clone it took
+27 minutes on this machine (the bench with its mutants on four cores beside synthesis and global
+placement on eight, then the early sign-off), against an aim of 20.
 
 ## Tools
 
