@@ -267,12 +267,13 @@ open, and the table says so.
      - serious
      - Writes of ``MSHR_LIMIT`` must be clamped above the four request slots
        ahead of the compare (a skid entry and the port register on each
-       path), that is to 5 or more. The interface already tells software to
-       write 5 or more. The clamp is not yet in the RTL. The message model,
+       path), that is to 5 or more. ``apb_regs`` clamps a write of 0 to 4
+       to 5 (``MSHR_LIMIT_MIN``). The message model,
        whose ports hold six requests ahead of the compare, needs 7.
-     - Open
-     - Message model trace ``m_mshr_limit_deadlock``. No bench run yet: the
-       limits run writes values of 1 to 3 and would need the new clamp.
+     - Fixed
+     - Message model trace ``m_mshr_limit_deadlock``. Bench: the random
+       runs write 0, 1 and 4 and read back 5, and the review run writes 1 and
+       then forms the deadlock case with five lines held, which must finish.
    * - P1
      - Found by the first clock tree. The SRAMs ask 50 ps of hold on every
        input, and with their clock pins on register leaves the collar paths
@@ -284,3 +285,17 @@ open, and the table says so.
        driven from an upper level, is the next attempt.
      - Open
      - runs/clock_tree.rst.
+   * - T1
+     - Found by the clock tree of run 8. The worst setup paths (30 to 37 ps
+       short) ended in ``l2_req_line`` and the picker's ``after_last``
+       flops. ``l2_req_ready`` steered the output register, the pick register
+       and, through the picker's advance, about 300 flops, against the rule
+       that a port input sees one register next to its pins.
+     - moderate
+     - ``miss_request`` gains a skid register beside ``l2_req_*``. The pick
+       register moves while the skid is empty, so the port input now steers
+       only the 49 output flops. Latency without a stall is unchanged, and
+       one more request waits when L2 stalls.
+     - Fixed
+     - Bench: all runs pass, with ``l2_req_ready`` random in the random runs.
+       The timing result is in the run records.

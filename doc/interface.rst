@@ -635,7 +635,7 @@ Writes are clamped and read back as clamped:
 Register       Written value                Stored and read back
 ============== ============================ ===========================
 RETIRE_HOLD    0 to 31                      32 (the hardware minimum)
-MSHR_LIMIT     0                            1
+MSHR_LIMIT     0 to 4                       5
 MSHR_LIMIT     above ``NUM_MSHR``           ``NUM_MSHR`` (24)
 LATE_WAIT      0                            1
 PARK_AGE       0                            1
@@ -649,8 +649,8 @@ reset value, has reached the core. Lowering ``MSHR_LIMIT``
 below the number in use frees nothing. It only stops new allocations until
 enough have retired.
 
-``MSHR_LIMIT`` must be 5 or more in use, although smaller values are
-accepted. The skids and port registers of the two LSU ports hold up to four
+``MSHR_LIMIT`` is clamped to 5 or more, since smaller values could stop the
+block. The skids and port registers of the two LSU ports hold up to four
 requests, each of which keeps its line's MSHR from retiring, and behind a
 request that waits for an MSHR they never move on. With a limit of 4 or less
 such requests can hold every MSHR, and the block stops. For example, with a

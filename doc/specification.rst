@@ -67,6 +67,7 @@ Unit                    Contents
 ``store_path``          Port register (S1) with a one-entry skid, staging write or late hand-off (S2)
 ``load_path``           Port register (L1) with a one-entry skid, park or replay (L2)
 ``miss_request``        One pending bit per (MSHR, sector), round-robin picker, ``l2_req_*`` register
+                        with a skid register, so ``l2_req_ready`` steers only the output register
 ``fill_merge``          F1 to F3, byte merge with store forwarding, merged-sector buffer
 ``park_table``          128 entries in flops (valid, ready, MSHR, sector, buffer reference), free
                         search, wakeup compare, 128-way round-robin picker, parked-load port
@@ -770,9 +771,8 @@ The message model also found that a small ``MSHR_LIMIT`` deadlocks. Stale
 misses that wait behind a store that needs an MSHR each hold their line's
 MSHR, and the skid and port register of the two paths can hold four such
 lines. With ``MSHR_LIMIT`` at 4 or less every MSHR can be held that way and
-nothing retires. The models require ``MSHR_LIMIT`` above that count. The RTL
-accepts any value from 1, so this is still open, and the interface document
-warns against values below 5.
+nothing retires. The models require ``MSHR_LIMIT`` above that count, and the
+register clamps a write of 0 to 4 to 5 (``rtl/apb_regs.sv``, ``MSHR_LIMIT_MIN``).
 
 The models leave out byte masks (one byte position per sector, no mask-0
 stores), an allocation wait in the pipeline model (two MSHRs for two lines),

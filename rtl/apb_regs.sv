@@ -29,6 +29,10 @@ module apb_regs #(
   // The hold must cover the longest late-store wait (LATE_WAIT of 15 and 6 cycles of pipeline).
   localparam logic [7:0] RETIRE_HOLD_MIN = 8'd32;
   localparam logic [5:0] MSHR_MAX = 6'(NUM_MSHR);
+  // Four accepted requests can wait ahead of the compare (two skid slots, two port registers), each
+  // holding the MSHR of a stale line; with MSHR_LIMIT at 4 or less nothing can then retire
+  // (Design review, finding M1). Writes below 5 read back as 5.
+  localparam logic [5:0] MSHR_LIMIT_MIN = 6'd5;
   localparam logic [21:0] LIMITS_RESET = {8'd64, MSHR_MAX, 4'd4, 4'd4};
 
   // word offsets
@@ -81,7 +85,8 @@ module apb_regs #(
 
   // clamped write values
   assign retire_hold_next = (pwdata[7:0] < RETIRE_HOLD_MIN) ? RETIRE_HOLD_MIN : pwdata[7:0];
-  assign mshr_limit_next = (pwdata[5:0] == 6'd0) ? 6'd1 : (pwdata[5:0] > MSHR_MAX) ? MSHR_MAX : pwdata[5:0];
+  assign mshr_limit_next = (pwdata[5:0] < MSHR_LIMIT_MIN) ? MSHR_LIMIT_MIN :
+                           (pwdata[5:0] > MSHR_MAX) ? MSHR_MAX : pwdata[5:0];
   assign late_wait_next = (pwdata[3:0] == 4'd0) ? 4'd1 : pwdata[3:0];
   assign park_age_next = (pwdata[3:0] == 4'd0) ? 4'd1 : pwdata[3:0];
 

@@ -1,6 +1,7 @@
 // Miss requests to L2. One pending bit per (MSHR, sector) is set when the sector leaves idle. A
 // round-robin picker moves one bit per cycle into a pick register, which reads the MSHR's line
-// and feeds the l2_req register.
+// and feeds the l2_req register. A skid register beside it takes the request when L2 stalls, so
+// l2_req_ready steers only the output register and the picker never waits on the port.
 module miss_request #(
   parameter int NUM_MSHR = 32,
   localparam int INDEX_WIDTH = $clog2(NUM_MSHR)
@@ -42,6 +43,9 @@ module miss_request #(
   logic                 send;
   logic                 request_open;
   logic                 held_open;
+  logic                 skid_valid;
+  logic [ROW_WIDTH-1:0] skid_row;
+  logic [40:0]          skid_line;
 
   // rows leaving idle this cycle
   logic [ROWS-1:0] pending_set;
@@ -56,7 +60,7 @@ module miss_request #(
   assign send = l2_req_valid & l2_req_ready;
   assign send_event = send;
   assign request_open = ~request_q | send;
-  assign held_open = ~held_valid | request_open;
+  assign held_open = ~held_valid | ~skid_valid;
 
   round_robin_arbiter #(.WIDTH(ROWS)) picker (
     .clk(clk),
@@ -74,22 +78,29 @@ module miss_request #(
     if (!rst_n) begin
       pending <= '0;
       held_valid <= 1'b0;
+      skid_valid <= 1'b0;
       request_q <= 1'b0;
     end else begin
       pending <= (pending & ~(pick_grant & {ROWS{pick}})) | pending_set;
-      held_valid <= (held_valid & ~request_open) | pick;
-      request_q <= (request_q & ~send) | (held_valid & request_open);
+      held_valid <= (held_valid & skid_valid) | pick;
+      skid_valid <= (skid_valid | held_valid) & ~request_open;
+      request_q <= (request_q & ~send) | ((skid_valid | held_valid) & request_open);
     end
   end
 
+  // the skid register holds the older request, so it goes out first
   always_ff @(posedge clk) begin
     if (held_open) begin
       held_row <= pick_index;
     end
+    if (!skid_valid) begin
+      skid_row <= held_row;
+      skid_line <= read_line;
+    end
     if (request_open) begin
-      l2_req_line <= read_line;
-      l2_req_sector <= held_row[1:0];
-      l2_req_id <= held_row[ROW_WIDTH-1:2];
+      l2_req_line <= skid_valid ? skid_line : read_line;
+      l2_req_sector <= skid_valid ? skid_row[1:0] : held_row[1:0];
+      l2_req_id <= skid_valid ? skid_row[ROW_WIDTH-1:2] : held_row[ROW_WIDTH-1:2];
     end
   end
 

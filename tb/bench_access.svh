@@ -131,10 +131,19 @@
     endcase
   endtask
 
+  function automatic int unsigned mshr_limit_stored(int unsigned value);
+    int unsigned field = value % 64;
+    if (field < MSHR_LIMIT_MIN)
+      return MSHR_LIMIT_MIN;
+    return field > num_mshr ? num_mshr : field;
+  endfunction
+
   task automatic check_register_map();
     logic [31:0] value;
     logic slverr;
     logic [11:0] unmapped [6] = '{12'h01C, 12'h020, 12'h0FC, 12'h128, 12'h200, 12'hFFC};
+    int unsigned limit_writes [9] = '{0, 1, 4, 5, 6, num_mshr, num_mshr + 1, 40, 32'h43};
+    int unsigned limit_stored [9] = '{5, 5, 5, 5, 6, num_mshr, num_mshr, num_mshr, 5};
     apb_expect(REG_ID, id_value(), "ID");
     for (int k = 0; k < 10; k++)
       apb_expect(REG_COUNTERS + 12'(4 * k), 0, "counter before the first snapshot");
@@ -165,10 +174,10 @@
     apb_expect(REG_RETIRE_HOLD, HOLD_MIN, "RETIRE_HOLD below its minimum");
     apb_write(REG_RETIRE_HOLD, 32'h1FF);
     apb_expect(REG_RETIRE_HOLD, 32'hFF, "RETIRE_HOLD field");
-    apb_write(REG_MSHR_LIMIT, 0);
-    apb_expect(REG_MSHR_LIMIT, 1, "MSHR_LIMIT of 0");
-    apb_write(REG_MSHR_LIMIT, 40);
-    apb_expect(REG_MSHR_LIMIT, num_mshr, "MSHR_LIMIT above NUM_MSHR");
+    foreach (limit_writes[i]) begin
+      apb_write(REG_MSHR_LIMIT, limit_writes[i]);
+      apb_expect(REG_MSHR_LIMIT, limit_stored[i], $sformatf("MSHR_LIMIT written as %0d", limit_writes[i]));
+    end
     apb_write(REG_LATE_WAIT, 0);
     apb_expect(REG_LATE_WAIT, 1, "LATE_WAIT of 0");
     late_wait_max = 15;
@@ -458,9 +467,9 @@
   endtask
 
   // every request answered, every store delivered, nothing left in the models
-  function automatic bit settled();
+  function automatic bit settled(int held = 0);
     return st_queue.size() == 0 && ld_queue.size() == 0 && !st_busy && !ld_busy && st_pending.size() == 0 &&
-           ld_out.size() == 0 && l2_out.size() == 0 && !fill_busy && stray_queue.size() == 0 &&
+           ld_out.size() == 0 && l2_out.size() == held && !fill_busy && stray_queue.size() == 0 &&
            fill_fifo.size() == 0 && deferred.size() == 0;
   endfunction
 

@@ -236,6 +236,8 @@
   longint      ld_accept_edge [logic [31:0]];
   longint      key_fill_edge [key_t];
   longint      key_request_at [key_t];
+  logic [4:0]  key_request_id [key_t];
+  bit [31:0]   request_ids_seen = '0;
   bit          bist_watch = 0;
   longint      bist_low_run = 0;
   longint      bist_low_max = 0;
@@ -679,6 +681,8 @@
     if (l2_req_id >= limit_enforced)
       fail($sformatf("request with id %0d while MSHR_LIMIT is %0d", l2_req_id, limit_enforced));
     key_request_at[key] = cycle;
+    key_request_id[key] = l2_req_id;
+    request_ids_seen[l2_req_id] = 1'b1;
     request.id = l2_req_id;
     request.line = l2_req_line;
     request.sector = l2_req_sector;

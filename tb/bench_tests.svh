@@ -74,6 +74,49 @@
     return fresh_line;
   endfunction
 
+  // Lines whose only sector waits for a held fill keep MSHRs 0 to count - 1, so the next
+  // allocation takes index count. Each is allocated by a store with mask 0.
+  line_t fillers [$];
+
+  task automatic hold_mshrs_below(int count);
+    while (fillers.size() < count) begin
+      line_t line = new_line();
+      key_t key = key_of(line, 2'd3);
+      int index;
+      fill_hold_new = 1;
+      void'(queue_store(line, 2'd3, 32'h0));
+      wait_request(key, 200);
+      fill_hold_new = 0;
+      index = request_index(key);
+      if (index >= 0 && l2_out[index].id != fillers.size())
+        fail($sformatf("line for MSHR %0d got id %0d, not the lowest free index", fillers.size(), l2_out[index].id));
+      fillers.push_back(line);
+    end
+  endtask
+
+  task automatic release_fillers();
+    foreach (fillers[i])
+      release_fill(key_of(fillers[i], 2'd3), cycle + 2 + i);
+    fillers.delete();
+    drain();
+  endtask
+
+  // The lines of earlier cases retire first, so that the fillers take the lowest indices
+  task automatic fill_mshrs_below(int count);
+    clk_cycles(HOLD_RESET + 20);
+    hold_mshrs_below(count);
+  endtask
+
+  // every access done and every request answered but the fillers', which stay held at L2
+  task automatic settle_beside_fillers(int limit = 3000);
+    longint start = cycle;
+    while (!settled(fillers.size()) && cycle - start < limit)
+      @(posedge clk);
+    if (!settled(fillers.size()))
+      fail($sformatf("settle: after %0d cycles %0d stores queued, %0d stores and %0d loads outstanding, %0d requests at L2 beside %0d fillers",
+                     limit, st_queue.size(), st_pending.size(), ld_out.size(), l2_out.size(), fillers.size()));
+  endtask
+
   task automatic restore_limits();
     set_limit(REG_RETIRE_HOLD, HOLD_RESET, HOLD_RESET);
     set_limit(REG_MSHR_LIMIT, num_mshr, num_mshr);
@@ -506,7 +549,7 @@
       if (hold > hold_max)
         hold_max = hold;
       set_limit(REG_RETIRE_HOLD, hold, hold < HOLD_MIN ? HOLD_MIN : hold);
-      set_limit(REG_MSHR_LIMIT, limit, limit == 0 ? 1 : limit > num_mshr ? num_mshr : limit);
+      set_limit(REG_MSHR_LIMIT, limit, mshr_limit_stored(limit));
       set_limit(REG_LATE_WAIT, late, late == 0 ? 1 : late);
       set_limit(REG_PARK_AGE, age, age == 0 ? 1 : age);
       clk_cycles(150);
@@ -516,14 +559,20 @@
     gen_random = 0;
     drain();
 
-    // MSHR_LIMIT of 3 once idle: no index at or above it
-    set_limit(REG_MSHR_LIMIT, 3, 3);
-    limit_enforced = 3;
+    // MSHR_LIMIT at its minimum once idle: every index below it in use, none at or above it.
+    // The lines are new, so that misses rather than L1 hits make up the traffic.
+    set_limit(REG_MSHR_LIMIT, MSHR_LIMIT_MIN, MSHR_LIMIT_MIN);
+    limit_enforced = MSHR_LIMIT_MIN;
+    request_ids_seen = '0;
     gen_random = 1;
+    gen_base = 41'h0_0070_0000;
     gen_lines = 12;
     clk_cycles(600);
     gen_random = 0;
     drain();
+    if (request_ids_seen != (32'h1 << MSHR_LIMIT_MIN) - 1)
+      fail($sformatf("MSHR_LIMIT %0d under traffic to %0d lines: requests used ids %b", MSHR_LIMIT_MIN, gen_lines,
+                     request_ids_seen));
     restore_limits();
     check_counters("after the limits", 1);
   endtask
@@ -658,14 +707,17 @@
     end
   endtask
 
-  // O2: misses to a line in each cycle around its retirement, against a store that needs its MSHR
+  // O2: misses to a line in each cycle around its retirement, against a store that needs its MSHR.
+  // Fillers hold every MSHR below the limit but one, which the two lines share in turn.
   task automatic case_misses_around_retire();
     set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
-    set_limit(REG_MSHR_LIMIT, 1, 1);
-    limit_enforced = 1;
+    set_limit(REG_MSHR_LIMIT, MSHR_LIMIT_MIN, MSHR_LIMIT_MIN);
+    limit_enforced = MSHR_LIMIT_MIN;
+    fill_mshrs_below(MSHR_LIMIT_MIN - 1);
     for (int offset = -4; offset <= 4; offset++) begin
       line_t line = new_line();
       line_t other = new_line();
+      key_t other_key = key_of(other, 2'd2);
       int unsigned seq;
       logic [31:0] tag;
       longint written;
@@ -675,10 +727,14 @@
       tag = queue_load(line, 2'd1, random_lanes(), random_offsets(), 2'd2, 1'b0, written + HOLD_MIN + offset);
       void'(queue_store(other, 2'd2, 32'hFFFF_0000, written + HOLD_MIN + offset));
       void'(queue_load(line, 2'd3, random_lanes(), random_offsets(), 2'd0, 1'b1, written + HOLD_MIN + 1 + offset));
-      drain();
+      settle_beside_fillers();
       if (!load_how.exists(tag) || load_how[tag] != ANSWERED)
         fail($sformatf("O2: load at retire offset %0d not answered by the block", offset));
+      if (!key_request_id.exists(other_key) || key_request_id[other_key] != MSHR_LIMIT_MIN - 1)
+        fail($sformatf("O2: at retire offset %0d the other line did not take MSHR %0d, the one left beside the fillers",
+                       offset, MSHR_LIMIT_MIN - 1));
     end
+    release_fillers();
     restore_limits();
   endtask
 
@@ -712,8 +768,9 @@
       fail($sformatf("store %0d not accepted within %0d cycles", seq, limit));
   endtask
 
-  // L3, R1 and R4: a store waits in the block behind an MSHR wait
-  // while its line is written and outlives RETIRE_HOLD; a load of its bytes waits for lsu_st_idle
+  // L3, R1 and R4: a store waits in the block behind an MSHR wait while its line is written and
+  // outlives RETIRE_HOLD, and a load of its bytes waits for lsu_st_idle. Fillers, X and Y take
+  // every MSHR that the limit allows.
   task automatic case_store_behind_mshr_wait();
     line_t line_x = new_line();
     line_t line_y = new_line();
@@ -724,8 +781,9 @@
     logic [31:0] tag;
     longint idle_low_from;
     set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
-    set_limit(REG_MSHR_LIMIT, 2, 2);
-    limit_enforced = 2;
+    set_limit(REG_MSHR_LIMIT, MSHR_LIMIT_MIN, MSHR_LIMIT_MIN);
+    limit_enforced = MSHR_LIMIT_MIN;
+    fill_mshrs_below(MSHR_LIMIT_MIN - 2);
     fill_hold_all = 1;
     void'(queue_store(line_x, 2'd0, 32'h0000_0001));
     void'(queue_store(line_y, 2'd0, 32'h0000_0001));
@@ -749,6 +807,92 @@
     release_fill(key_of(line_y, 2'd0), cycle + 2);
     wait_store(seq_q);
     wait_load(tag);
+    release_fillers();
+    restore_limits();
+  endtask
+
+  // M1: MSHR_LIMIT written as 1 is held at 5. Five lines take every MSHR allowed, then a store and
+  // a load to two new lines wait for one, each with two misses to the held lines behind it that
+  // looked up L1 before those lines' fills. The misses keep four lines from retiring, so the fifth
+  // must retire for anything to move, and every access must then complete.
+  task automatic case_limit_deadlock();
+    line_t held [MSHR_LIMIT_MIN];
+    line_t store_line = new_line();
+    line_t load_line = new_line();
+    key_t store_key = key_of(store_line, 2'd0);
+    key_t load_key = key_of(load_line, 2'd0);
+    int unsigned stores [$];
+    logic [31:0] loads [$];
+    int free_id = -1;
+    int outstanding;
+    longint start;
+    longint first_at;
+    longint free_written;
+    logic [4:0] first_id;
+    set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
+    set_limit(REG_MSHR_LIMIT, 1, MSHR_LIMIT_MIN);
+    limit_enforced = MSHR_LIMIT_MIN;
+    clk_cycles(HOLD_RESET + 20);
+
+    // every MSHR allowed in use, fills held
+    fill_hold_all = 1;
+    foreach (held[i]) begin
+      held[i] = new_line();
+      void'(queue_store(held[i], 2'd0, 32'h0000_0001));
+    end
+    foreach (held[i])
+      wait_request(key_of(held[i], 2'd0), 200);
+    hold_all_requests();
+    fill_hold_all = 0;
+    if (request_index(key_of(held[MSHR_LIMIT_MIN - 1], 2'd0)) >= 0)
+      free_id = l2_out[request_index(key_of(held[MSHR_LIMIT_MIN - 1], 2'd0))].id;
+
+    // the waiting store and load, each with two stale misses behind it
+    stores.push_back(queue_store(store_line, 2'd0, 32'h0000_00F0));
+    stores.push_back(queue_store(held[0], 2'd0, 32'h0000_0F00));
+    stores.push_back(queue_store(held[1], 2'd0, 32'h0000_0F00));
+    loads.push_back(queue_load(load_line, 2'd0, 32'hFFFF_FFFF, random_offsets(), 2'd2, 1'b0));
+    loads.push_back(queue_load(held[2], 2'd0, 32'h1, same_offset(5'd8), 2'd2, 1'b0));
+    loads.push_back(queue_load(held[3], 2'd0, 32'h1, same_offset(5'd8), 2'd2, 1'b0));
+    clk_cycles(40);
+    foreach (stores[i])
+      if (!store_accept_at.exists(stores[i]))
+        fail($sformatf("M1: store %0d of 3 not accepted while an MSHR was awaited, so the case did not arise", i + 1));
+    foreach (loads[i])
+      if (!ld_accept_edge.exists(loads[i]))
+        fail($sformatf("M1: load %0d of 3 not accepted while an MSHR was awaited, so the case did not arise", i + 1));
+    if (key_request_at.exists(store_key) || key_request_at.exists(load_key))
+      fail("M1: a new line was requested while every MSHR that the limit allows was in use");
+
+    // the fills make every held line due, and only the last has no miss waiting for it
+    foreach (held[i])
+      release_fill(key_of(held[i], 2'd0), cycle + 2 + i);
+    start = cycle;
+    do begin
+      @(posedge clk);
+      outstanding = 0;
+      foreach (stores[i])
+        outstanding += !store_how.exists(stores[i]);
+      foreach (loads[i])
+        outstanding += !load_how.exists(loads[i]);
+    end while (outstanding > 0 && cycle - start < 600);
+    if (outstanding > 0)
+      fail($sformatf("M1: with MSHR_LIMIT written as 1, %0d of 6 accesses still outstanding %0d cycles after the fills",
+                     outstanding, cycle - start));
+    else if (!key_request_at.exists(store_key) || !key_request_at.exists(load_key))
+      fail("M1: the two new lines were never requested");
+    else begin
+      first_at = key_request_at[store_key] < key_request_at[load_key] ? key_request_at[store_key] : key_request_at[load_key];
+      first_id = key_request_at[store_key] < key_request_at[load_key] ? key_request_id[store_key] : key_request_id[load_key];
+      free_written = line_last_write[held[MSHR_LIMIT_MIN - 1]];
+      $display("M1: line without stale misses written in cycle %0d, first new line requested in cycle %0d with id %0d",
+               free_written, first_at, first_id);
+      if (first_id != free_id)
+        fail($sformatf("M1: the first new line took id %0d, but only MSHR %0d had no miss waiting for it", first_id, free_id));
+      if (first_at <= free_written + HOLD_MIN)
+        fail($sformatf("M1: a new line was requested in cycle %0d, before the free line's hold ran out after its write in cycle %0d",
+                       first_at, free_written));
+    end
     drain();
     restore_limits();
   endtask
@@ -788,8 +932,10 @@
     if (store_accept_at[seq] != edge_at || !ld_accept_edge.exists(tag) || ld_accept_edge[tag] != edge_at)
       fail("R2: the store and the load on one new line were not accepted at the same edge");
 
-    set_limit(REG_MSHR_LIMIT, 1, 1);
-    limit_enforced = 1;
+    // the busy line takes the one MSHR left beside the fillers
+    set_limit(REG_MSHR_LIMIT, MSHR_LIMIT_MIN, MSHR_LIMIT_MIN);
+    limit_enforced = MSHR_LIMIT_MIN;
+    fill_mshrs_below(MSHR_LIMIT_MIN - 1);
     fill_hold_all = 1;
     void'(queue_store(busy, 2'd0, 32'h1));
     wait_request(key_of(busy, 2'd0));
@@ -800,8 +946,15 @@
     void'(queue_load(line, 2'd1, 32'h3, random_offsets(), 2'd1, 1'b1, cycle + 3));
     void'(queue_load(line, 2'd2, 32'h3, random_offsets(), 2'd1, 1'b1, cycle + 4));
     clk_cycles(30);
+    if (key_request_at.exists(key_of(line, 2'd1)) || key_request_at.exists(key_of(line, 2'd2)))
+      fail("R2: the waiting line was requested while every MSHR that the limit allows was in use");
     release_fill(key_of(busy, 2'd0), cycle + 2);
-    drain();
+    settle_beside_fillers();
+    if (!key_request_id.exists(key_of(line, 2'd1)) || !key_request_id.exists(key_of(line, 2'd2)) ||
+        key_request_id[key_of(line, 2'd1)] != key_request_id[key_of(busy, 2'd0)] ||
+        key_request_id[key_of(line, 2'd2)] != key_request_id[key_of(busy, 2'd0)])
+      fail("R2: the store and loads that waited on one new line did not share the MSHR that the busy line freed");
+    release_fillers();
     restore_limits();
   endtask
 
@@ -996,6 +1149,7 @@
     case_buffer_full(1);
     case_younger_store();
     case_store_behind_mshr_wait();
+    case_limit_deadlock();
     case_idle_under_store_stream();
     case_shared_allocation();
     case_evicted_live_line();
@@ -1016,11 +1170,13 @@
       at = -1;
   endtask
 
-  // With MSHR_LIMIT at 1, a store to line B waits in S2 until line A retires. A's MSHR cannot be
-  // free before the cycle after its counter reaches 0, and B's request follows its allocation by
-  // three cycles as it follows S2 when nothing stalls, so the request is due from four cycles
-  // after the counter's 0. The pick and the compare may take two cycles more. The cycles B waited
-  // are the delay of its request against the unstalled four cycles from its transfer.
+  // With fillers on every other MSHR that the limit allows, a store to line B waits in S2 until
+  // line A retires. A's MSHR cannot be free before the cycle after its counter reaches 0, and B's
+  // request follows its allocation by three cycles as it follows S2 when nothing stalls, so the
+  // request is due from four cycles after the counter's 0. The pick and the compare may take two
+  // cycles more. The fillers' counters are 0 too, and lines at 0 are checked in turn, so each
+  // filler may add a cycle. The cycles B waited are the delay of its request against the
+  // unstalled four cycles from its transfer.
   task automatic check_retire_release(string what, line_t line_a, key_t key_b, int unsigned seq_b,
                                       int unsigned hold, output longint waited);
     longint written = line_last_write[line_a];
@@ -1034,9 +1190,9 @@
     end
     $display("%s: line %h last written in cycle %0d, the waiting store's request in cycle %0d (RETIRE_HOLD %0d)",
              what, line_a, written, request_at, hold);
-    if (request_at < written + hold + 4 || request_at > written + hold + 6)
+    if (request_at < written + hold + 4 || request_at > written + hold + 6 + fillers.size())
       fail($sformatf("%s: request for %s in cycle %0d, expected %0d to %0d after line %h's last L1 write in cycle %0d (RETIRE_HOLD %0d)",
-                     what, key_text(key_b), request_at, hold + 4, hold + 6, line_a, written, hold));
+                     what, key_text(key_b), request_at, hold + 4, hold + 6 + fillers.size(), line_a, written, hold));
     waited = request_at - (store_accept_at[seq_b] + 4);
   endtask
 
@@ -1051,8 +1207,9 @@
     logic [31:0] counts_after [10];
     longint waited;
     read_counters(counts_before);
-    set_limit(REG_MSHR_LIMIT, 1, 1);
-    limit_enforced = 1;
+    set_limit(REG_MSHR_LIMIT, MSHR_LIMIT_MIN, MSHR_LIMIT_MIN);
+    limit_enforced = MSHR_LIMIT_MIN;
+    fill_mshrs_below(MSHR_LIMIT_MIN - 1);
     fill_hold_all = 1;
     void'(queue_store(line_a, 2'd0, 32'h0000_0001));
     wait_request(key_a);
@@ -1062,12 +1219,13 @@
     wait_store_accepted(seq_b);
     clk_cycles(1100);
     if (key_request_at.exists(key_b))
-      fail("stall count: the second line was requested while the only MSHR was held");
+      fail("stall count: the second line was requested while every MSHR that the limit allows was held");
     release_fill(key_a, cycle + 2);
     while (!l1_holds(key_a))
       @(posedge clk);
     check_retire_release("stall count", line_a, key_b, seq_b, HOLD_RESET, waited);
-    drain();
+    settle_beside_fillers();
+    release_fillers();
     read_counters(counts_after);
     $display("stall count: a store waited %0d cycles for an MSHR, counter %0d before and %0d after", waited, counts_before[9], counts_after[9]);
     if (counts_after[9] - counts_before[9] != waited)
@@ -1087,8 +1245,9 @@
     longint fill_edge;
     longint waited;
     set_limit(REG_RETIRE_HOLD, hold, hold);
-    set_limit(REG_MSHR_LIMIT, 1, 1);
-    limit_enforced = 1;
+    set_limit(REG_MSHR_LIMIT, MSHR_LIMIT_MIN, MSHR_LIMIT_MIN);
+    limit_enforced = MSHR_LIMIT_MIN;
+    fill_mshrs_below(MSHR_LIMIT_MIN - 1);
     fill_hold_all = 1;
     void'(queue_store(line_a, 2'd0, 32'h0000_0001));
     wait_request(key_a);
@@ -1102,7 +1261,8 @@
     if (!store_how.exists(late) || store_how[late] != LATE)
       fail("retire after a late store: the store one edge after the fill was not a late store");
     check_retire_release("retire after a late store", line_a, key_b, seq_b, hold, waited);
-    drain();
+    settle_beside_fillers();
+    release_fillers();
     restore_limits();
   endtask
 
@@ -1247,10 +1407,10 @@
     end
   endtask
 
-  // MSHR_LIMIT below NUM_MSHR: exactly that many lines are requested
-  task automatic case_mshr_limit(int unsigned limit);
+  // MSHR_LIMIT below NUM_MSHR: exactly that many lines are requested from an idle block
+  task automatic case_mshr_limit(int unsigned written, int unsigned limit);
     bit [31:0] ids;
-    set_limit(REG_MSHR_LIMIT, limit, limit);
+    set_limit(REG_MSHR_LIMIT, written, limit);
     limit_enforced = limit;
     fill_hold_all = 1;
     for (int i = 0; i < limit + 3; i++)
@@ -1260,37 +1420,10 @@
     foreach (l2_out[i])
       ids[l2_out[i].id] = 1'b1;
     if (l2_out.size() != limit || ids != (32'h1 << limit) - 1)
-      fail($sformatf("MSHR_LIMIT %0d: %0d requests over ids %h", limit, l2_out.size(), ids));
+      fail($sformatf("MSHR_LIMIT written as %0d (%0d in force): %0d requests over ids %h", written, limit, l2_out.size(), ids));
     fill_hold_all = 0;
     drain();
     restore_limits();
-  endtask
-
-  // Lines whose only sector waits for a held fill keep MSHRs 0 to count - 1, so the next
-  // allocation takes index count. Each is allocated by a store with mask 0.
-  line_t fillers [$];
-
-  task automatic hold_mshrs_below(int count);
-    while (fillers.size() < count) begin
-      line_t line = new_line();
-      key_t key = key_of(line, 2'd3);
-      int index;
-      fill_hold_new = 1;
-      void'(queue_store(line, 2'd3, 32'h0));
-      wait_request(key, 200);
-      fill_hold_new = 0;
-      index = request_index(key);
-      if (index >= 0 && l2_out[index].id != fillers.size())
-        fail($sformatf("line for MSHR %0d got id %0d, not the lowest free index", fillers.size(), l2_out[index].id));
-      fillers.push_back(line);
-    end
-  endtask
-
-  task automatic release_fillers();
-    foreach (fillers[i])
-      release_fill(key_of(fillers[i], 2'd3), cycle + 2 + i);
-    fillers.delete();
-    drain();
   endtask
 
   // the requests of a new line at the index just above the fillers
@@ -1519,8 +1652,8 @@
     case_every_mshr();
     case_requested_lines_not_due();
     case_park_in_update();
-    case_mshr_limit(5);
-    case_mshr_limit(6);
+    case_mshr_limit(4, MSHR_LIMIT_MIN);
+    case_mshr_limit(6, 6);
     case_late_stores(2);
     case_late_stores(7);
     case_late_stores(15);

@@ -11,6 +11,7 @@ module sebastopol_mshr_tb;
   localparam int LSU_DEPTH = 8;
   localparam int HOLD_RESET = 64;
   localparam int HOLD_MIN = 32;
+  localparam int MSHR_LIMIT_MIN = 5;
   localparam int FILL_LIMIT = 5;
   localparam int BIST_LIMIT = 5000;
   localparam logic [31:0] IDCODE = 32'h15EB_0001;

@@ -120,30 +120,34 @@ def test_one_request_per_idle_to_requested_transition():
 
 
 def test_allocation_takes_lowest_free_entry_below_limit():
-    block = ref.Block(retire_hold=32, mshr_limit=3)
-    for line in range(3):
+    limit = ref.MSHR_LIMIT_MIN
+    block = ref.Block(retire_hold=32, mshr_limit=limit)
+    for line in range(limit):
         block.store(0, store(line, 0, 1, 1))
-    assert block.live() == {0: 0, 1: 1, 2: 2}
+    assert block.live() == {index: index for index in range(limit)}
     assert block.store(1, store(99, 0, 1, 1)) is None
     block.fill(2, 1, 0, data_of(0))
     block.tick(2 + 32)
     assert block.store(40, store(99, 0, 1, 1)) == "staged"
     assert block.live()[1] == 99
+    assert len(block.live()) == limit
 
 
 def test_lowered_limit_counts_entries_in_use():
+    limit = ref.MSHR_LIMIT_MIN
     block = ref.Block(retire_hold=32)
-    for line in range(4):
+    for line in range(limit + 1):
         block.store(0, store(line, 0, 1, 1))
-    block.mshr_limit = 3
+    block.mshr_limit = limit
     block.fill(1, 1, 0, data_of(0))
     block.tick(1 + 32)
-    assert block.live() == {0: 0, 2: 2, 3: 3}
+    assert block.live() == {index: index for index in range(limit + 1) if index != 1}
     assert block.store(40, store(9, 0, 1, 1)) is None
     block.fill(41, 2, 0, data_of(0))
     block.tick(41 + 32)
     assert block.store(80, store(9, 0, 1, 1)) == "staged"
     assert block.live()[1] == 9
+    assert 2 not in block.live()
 
 
 def test_hold_counts_from_allocation_too():
@@ -164,12 +168,18 @@ def test_store_fill_offsets():
 def test_limit_register_clamps():
     assert ref.register_readback(0x004, 5) == 32
     assert ref.register_readback(0x004, 0x1FF) == 0xFF
-    assert ref.register_readback(0x008, 0) == 1
-    assert ref.register_readback(0x008, 40) == 24
     assert ref.register_readback(0x00C, 0) == 1
     assert ref.register_readback(0x010, 0x13) == 3
     assert ref.ID_VALUE == 0x5EB00118
     assert ref.mapped(0x124) and not ref.mapped(0x128) and not ref.mapped(0x01C)
+
+
+# Four requests waiting ahead of the compare can each hold a line's MSHR, so
+# the register keeps the limit at 5 or more (design review, M1).
+@pytest.mark.parametrize("written, stored", [(0, 5), (1, 5), (4, 5), (5, 5), (6, 6), (24, 24), (25, 24),
+                                             (40, 24), (63, 24), (0x43, 5), (0x47, 7)])
+def test_mshr_limit_clamp(written, stored):
+    assert ref.register_readback(0x008, written) == stored
 
 
 # retire
