@@ -26,7 +26,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place cts route final ci ci-function ci-flow check-floorplan test-check-floorplan \
-	mode-timing picture model signoff signoff-early clean-flow
+	mode-timing picture views model signoff signoff-early clean-flow
 
 # Flow stages; ORFS writes a database after each
 synth:
@@ -88,6 +88,42 @@ picture:
 	grep -A12 "Final congestion report" $(BUILD)/picture/congestion.log
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/picture/routed_globally.def $(BUILD)/$(DESIGN).png \
 	  $(BUILD)/picture/congestion.rpt
+
+# Hand-off views of the final database: GDS, abstract, netlist, SPEF, SDC and
+# a timing model per corner. Each corner gets a session of its own, because
+# with both loaded the fast model takes the slow clock-to-output.
+VIEWS ?= $(CURDIR)/build/views
+VIEW_SDC ?= constraints/func.sdc
+GDS ?= $(RESULTS)/6_final.gds
+THREADS ?= 8
+views: DATABASE = $(RESULTS)/6_final.odb
+# A variable of the flow's settings, such as a corner's Liberty files; our
+# own command-line variables are kept out of that make.
+orfs_value = $(filter-out $(1):,$(shell MAKEFLAGS= $(ORFS) print-$(1)))
+VIEW_SESSION = DATABASE=$(DATABASE) VIEWS=$(VIEWS) VIEW_SDC=$(VIEW_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/views.tcl
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
+views:
+	test -f $(DATABASE) || { echo "views: no database $(DATABASE)"; exit 1; }
+	test -f $(GDS) || { echo "views: no layout $(GDS)"; exit 1; }
+	mkdir -p $(VIEWS)
+	cd $(VIEWS) && rm -f $(VIEW_FILES)
+	cp $(GDS) $(VIEWS)/$(DESIGN).gds
+	LIBERTY="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION) > $(VIEWS)/views.log 2>&1 \
+	  || { tail -20 $(VIEWS)/views.log; exit 1; }
+	CORNER=slow LIBERTY="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION) > $(VIEWS)/slow.log 2>&1 \
+	  || { tail -20 $(VIEWS)/slow.log; exit 1; }
+	CORNER=fast LIBERTY="$(call orfs_value,FAST_LIB_FILES)" $(VIEW_SESSION) > $(VIEWS)/fast.log 2>&1 \
+	  || { tail -20 $(VIEWS)/fast.log; exit 1; }
+	for mode in $(MODES); do \
+	  MODE=$$mode LIBERTY="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION) > $(VIEWS)/$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$$mode.log; exit 1; }; \
+	done
+	cd $(VIEWS) && for view in $(VIEW_FILES); do \
+	  test -s $$view || { echo "views: $$view was not written"; exit 1; }; \
+	done
+	ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
 # Protocol models, outside CI
 model:

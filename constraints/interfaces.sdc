@@ -1,7 +1,10 @@
 # Surroundings, derates and port budgets of one mode, by clock and interface
 
 # Neighbouring units
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view leaves the driver out, since write_timing_model adds its delay to every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Derates
