@@ -25,8 +25,8 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OR_SEED=7 \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final ci ci-function ci-flow check-floorplan test-check-floorplan \
-	mode-timing picture views model signoff signoff-early clean-flow
+.PHONY: synth floorplan place cts route final eco ci ci-function ci-flow check-floorplan test-check-floorplan \
+	mode-timing picture views own-checks model signoff signoff-early clean-flow
 
 # Flow stages; ORFS writes a database after each
 synth:
@@ -46,6 +46,16 @@ route:
 
 final:
 	$(ORFS) finish
+
+# ECO on the routed database, finished as the flow variant "eco": repair at
+# both corners on extracted parasitics, incremental route, then the flow's
+# own final report and GDS from it
+ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+eco:
+	rm -f $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # CI: the bench's own tests and sign-off groups, then the flow through
 # global placement with its logs, the floorplan targets and the early run
@@ -124,6 +134,20 @@ views:
 	  test -s $$view || { echo "views: $$view was not written"; exit 1; }; \
 	done
 	ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+# The project's own checks on a database from the clock tree on: scan shift
+# through every chain, the four-state reset, the SLVT share, and utilization
+# and aspect of the placed design
+OWN := $(CURDIR)/build/own_checks
+own-checks: SHELL := /bin/bash
+own-checks: .SHELLFLAGS := -o pipefail -c
+own-checks:
+	mkdir -p $(OWN)
+	$(PYTHON) scripts/scan_shift.py $(DATABASE) --work $(OWN)/scan_shift 2>&1 | tee $(OWN)/scan_shift.log
+	$(PYTHON) scripts/xprop_reset.py --netlist $(DATABASE) --work $(OWN)/xprop 2>&1 | tee $(OWN)/xprop.log
+	$(PYTHON) scripts/vt_share.py $(DATABASE) --work $(OWN)/vt_share 2>&1 | tee $(OWN)/vt_share.log
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(DATABASE) flow/config.mk $(RESULTS)/2_floorplan.odb \
+	  2>&1 | tee $(OWN)/floorplan.log
 
 # Protocol models, outside CI
 model:

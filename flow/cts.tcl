@@ -77,11 +77,106 @@ foreach entry $::macro_clock_pins {
   $iterm connect $best
 }
 
+# The tree as built, with the SRAMs on it, for work on the steps below
+orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
+
 # Port budgets count from the built tree, so the constraints are read again
 # before timing is repaired.
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
+
+# Clock gates: the tree builder gives the gates' clock pins a short tree of
+# their own, so gated registers were clocked up to 196 ps ahead of the rest
+# (run 8). Each early gate gets clock buffers ahead of its clock pin until its
+# registers' mean arrival is within half a buffer of the free registers' mean.
+proc gated_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|CLKBUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend queue $next }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} { return "" }
+  return [expr {$sum / $count}]
+}
+
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+  lappend gates [list $inst $sinks]
+  foreach pin $sinks { dict set gated $pin 1 }
+}
+set free {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  set name [get_full_name $pin]
+  if {[dict exists $gated $name]} continue
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend free $name
+}
+set free_mean [mean_arrival $free]
+utl::info FLW 732 "Clock tree: [llength $free] free registers, mean arrival [format %.1f $free_mean] ps; [llength $gates] clock gates."
+
+set step_cell BUFx4_ASAP7_75t_L
+foreach entry $gates {
+  lassign $entry inst sinks
+  set name [$inst getName]
+  set before [mean_arrival $sinks]
+  if {$before eq ""} continue
+  set mean $before
+  set added 0
+  while {$added < 24} {
+    set clock_pin [get_pins $name/CLK]
+    set pin_arrival [get_property $clock_pin arrival_max_rise]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $step_cell -load_pins $clock_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_gate_delay -net_name clock_gate_delay_net
+    estimate_parasitics -placement
+    set step [expr {[get_property $clock_pin arrival_max_rise] - $pin_arrival}]
+    set next [mean_arrival $sinks]
+    incr added
+    if {abs($free_mean - $next) >= abs($free_mean - $mean)} {
+      # The last buffer overshot: take it out again
+      set buffer [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+      set buffered [[$buffer findITerm Y] getNet]
+      [$inst findITerm CLK] connect [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffered
+      estimate_parasitics -placement
+      incr added -1
+      break
+    }
+    set mean $next
+    if {$free_mean - $mean < $step / 2} break
+  }
+  utl::info FLW 733 [format "Clock tree: %s, %d registers, mean arrival %.1f to %.1f ps with %d buffers." \
+    $name [llength $sinks] $before [mean_arrival $sinks] $added]
+}
 
 # The platform's don't-use pattern *xp* also bars the HB hold-delay cells.
 # Every SRAM input needs 50 ps of hold, and with plain buffers alone repair

@@ -111,9 +111,10 @@ def trace_chain(netlist, index, scan_enable, test_mode, clocks):
         elif INVERTER.match(master):
             inverted = not inverted
             net = pins["A"]
-        elif GATE.match(master) and test_mode in (netlist.root(pins["A"]), netlist.root(pins["B"])):
-            # the chain end is held low outside test mode
-            net = pins["B"] if netlist.root(pins["A"]) == test_mode else pins["A"]
+        elif GATE.match(master) and (test_mode, False) in (through_buffers(netlist, pins["A"]),
+                                                           through_buffers(netlist, pins["B"])):
+            # the chain end is held low outside test mode; repair may buffer test_mode
+            net = pins["B"] if through_buffers(netlist, pins["A"]) == (test_mode, False) else pins["A"]
         elif flop and pin == "QN":
             enable, enable_inverted = through_buffers(netlist, pins.get("SE", ""))
             if enable != scan_enable or enable_inverted:
