@@ -185,8 +185,10 @@ Port           Dir Width Clock        Meaning
 ============== === ===== ============ ============================================================
 
 In functional use ``test_mode`` and ``scan_en`` are held at 0 and
-``scan_in`` is don't-care. The chains exist only after scan insertion, so in
-the RTL ``scan_in`` is unused and ``scan_out`` is 0.
+``scan_in`` is don't-care. The chains exist only after scan insertion. In the
+netlist each ``scan_out`` bit is the end of its chain gated by ``test_mode``,
+so it carries chain data while ``test_mode`` is 1 and is 0 otherwise. In the
+RTL ``scan_in`` is unused and ``scan_out`` is 0.
 
 Handshakes
 ==========

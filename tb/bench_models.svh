@@ -1036,8 +1036,11 @@
   task automatic step();
     cycle++;
     tex_port();
-    if (scan_out !== 16'h0)
-      fail($sformatf("scan_out is %h in the RTL", scan_out));
+
+    // the netlist carries chain data on scan_out only in test_mode
+    if (test_mode !== 1'b1 && scan_out !== 16'h0)
+      fail($sformatf("scan_out is %h with test_mode at 0", scan_out));
+
     if (!rst_n) begin
       check_reset_gating();
       lsu_st_valid = 0;
