@@ -14,6 +14,10 @@ SRAMs. It was planned at about 50,000 cells with 32 MSHRs. Trial synthesis
 gave far more (see Size), so it is built with ``NUM_MSHR`` = 24, the accepted
 size nearest the planned cell count.
 
+The RTL is frozen at commit c349ef3, the RTL of the first full pass through
+layout (run 9). From there on, an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message.
+
 What the block shows at its ports and registers, with the outcome of every
 collision, is given in the interface document. This document explains how
 the block does it, where it sits on the die, and why the main sizes and
