@@ -18,6 +18,9 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 6      273cfd6      24      clock tree      --               --         --          -113    --        --    --
 7      273cfd6      24      clock tree      --               --         --          -48.5   --        --    +8.9%, RSZ-0060
 8      273cfd6      24      clock tree      --               -37.1      -1,461      +13.5   --        --    48.6% util
+9      c349ef3      24      detailed place  83,261 (synth)   -11.9      -54.4       -6.8    --        --    47.3% util
+9      c349ef3      24      clock tree      94,314           -15.6      -198        -4.9    --        --    48.6% util
+9      c349ef3      24      global route    106,003          --         --          --      0         --    52.2% util
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -27,6 +30,9 @@ Records
 * ``placement.rst``: runs 2 to 5, the scan enable, the chain balance, the port paths after the
   clock tree and the first placement of the current RTL.
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
+* ``first_pass.rst``: run 9, the frozen RTL through placement, the clock tree with balanced clock
+  gates, the shift and capture modes after the tree, and routing. Its clock-tree and later rows
+  are in the func mode from ``flow/mode_timing.tcl``.
 
 ``placed.png`` is run 5's detailed placement, drawn by ``scripts/layout_picture.py`` from the
 database's DEF.
