@@ -281,10 +281,15 @@ open, and the table says so.
      - moderate
      - Open. Clocking each SRAM from two tree levels above its leaf made it
        worse (-113 ps), because the wire from the upper buffer outweighed
-       the level it saved. A clock buffer of its own beside each macro,
-       driven from an upper level, is the next attempt.
+       the level it saved. With the HB delay cells freed, hold repair
+       meets hold (run 9: 9,939 HB4 cells, a tenth of the instances). One
+       such cell sits on each collar's shared net behind the NOR that both
+       the BIST data and the BIST select pass, and the late select then
+       misses setup by 93.6 ps in capture and tap. Next: the hold delay on
+       the BIST data branch alone, or a clock buffer of its own beside each
+       macro, driven from an upper level.
      - Open
-     - runs/clock_tree.rst.
+     - runs/clock_tree.rst, runs/first_pass.rst.
    * - T1
      - Found by the clock tree of run 8. The worst setup paths (30 to 37 ps
        short) ended in ``l2_req_line`` and the picker's ``after_last``

@@ -27,7 +27,7 @@ Run 9 took it from synthesis through the clock tree and global routing to detail
 | Hold at the slow corner, func | at least 0 | -4.9 ps after the clock tree | runs/first_pass.rst, run 9 |
 | Setup in capture and tap | WNS at least 0 | -93.6 ps after the clock tree | runs/first_pass.rst, run 9 |
 | Hold in shift | at least 0 | +15.3 ps after the clock tree | runs/first_pass.rst, run 9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run --only mutants`, commit c349ef3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run --only mutants`, commits c349ef3 and db91950 |
 | Coverage of lines and branches | 90% | 99.76% and 99.75% | `signoff run --only coverage`, commits c349ef3 and db91950 |
 | Utilization | 46% at the floorplan | 47.3% placed, 48.6% after the tree, 52.2% after global route | run 9 |
 | SLVT share | at most 28% of cells | 17.7% after the tree | `make own-checks` on run 9's `4_cts.odb` |
@@ -59,6 +59,10 @@ Open:
   (runs/first_pass.rst). The next tree puts that hold delay on the BIST data branch alone, or
   clocks each SRAM early from a buffer of its own (design review P1). `make eco` is the scripted
   repair on the routed database and has not yet been run.
+* One mutant survives (`signoff run --only mutants`, commit db91950): bit 4 of the BIST address
+  register in a staging SRAM's collar, inverted. The march then visits the addresses in another
+  order, which a fault-free macro model cannot tell apart. A bench run with a faulty macro model
+  and a failing-address readout would catch it; the bench has neither yet.
 * A refetch racing an L1 write-back of the same sector needs a system rule between L1 and L2.
 * The design is about 83,000 cells after synthesis against the specification's estimate of 50,000
   (within the locked ceiling of 100,000).
