@@ -66,3 +66,6 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final database
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
