@@ -13,11 +13,19 @@ set_case_analysis 1 [get_ports scan_en]
 set clocks_asynchronous 0
 source constraints/interfaces.sdc
 
-# With scan_en held at 1 every scan flop loads SI, so its D input is never
-# captured in shift. The crossings' D inputs, fed from another clock's tree,
-# are therefore released from hold here. The chains cross clocks through
-# lockup latches into SI, and those checks stay.
+# Crossings' D inputs in shift
 set scan_flop_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
-foreach {launch capture} {pclk clk tck clk clk pclk clk tck pclk tck tck pclk} {
-  set_false_path -hold -from [get_clocks $launch] -through $scan_flop_data -to [get_clocks $capture]
+foreach {launch capture} {pclk clk clk pclk tck clk clk tck} {
+  set clocked [dict create]
+  foreach pin [all_registers -clock [get_clocks $capture] -edge_triggered -data_pins] {
+    dict set clocked [get_full_name $pin] 1
+  }
+  set data {}
+  foreach pin $scan_flop_data {
+    if {[dict exists $clocked [get_full_name $pin]]} { lappend data $pin }
+  }
+  # With scan_en held at 1 every scan flop loads SI and never captures D, so
+  # a D input that another clock's tree feeds needs no hold check in shift.
+  # The chains cross clocks through lockup latches into SI, and those stay.
+  set_false_path -hold -from [get_clocks $launch] -to $data
 }
