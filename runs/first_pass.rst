@@ -81,3 +81,22 @@ Global route
 Global routing on M2 to M7 found no overflow (M2 at 56%, M4 at 51%), and the repair after it met
 setup and hold on the flow's constraints, with 31 buffers and 457 more hold cells. Antenna repair
 found nothing. The stage ends at 106,003 instances and 52.2% utilization.
+
+Detailed route
+==============
+
+Detailed routing started at 13:25 with the flow's defaults and eight threads. It needs about
+35 GB for this block. The first passes over the whole die are slow at this size:
+
+=========  =================  ==========
+Iteration  Violations after   Minutes
+=========  =================  ==========
+0          49,558             about 60
+1          9,484              about 50
+2          8,030              about 45
+=========  =================  ==========
+
+The third iteration was at 4,014 violations when this record was written, with the final
+database, the GDS and the sign-off run still to come. The next run should start detailed routing
+with a lower utilization or fewer hold cells, since a tenth of the instances are HB4 cells at the
+SRAM inputs (design review P1).
