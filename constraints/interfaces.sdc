@@ -106,7 +106,11 @@ set_false_path -hold -from [get_ports rst_n]
 
 # The core reset also drops every ready and outgoing valid through the clear
 # of its synchronizer. The partners on those ports are in reset with us, so
-# these paths get two core periods less the port's own budget.
+# these paths get two core periods less the port's own budget. Timing traces
+# them in shift and capture, through the synchronizer's scan bypass; in the
+# other modes the bypass is held off and the clear arc is not traced, so the
+# bound matches no path there. On run 10's clock-tree database it matches the
+# ready and valid outputs (l2_fill_ready first) in shift and capture.
 set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
