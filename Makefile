@@ -25,7 +25,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OR_SEED=7 \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final eco ci ci-function ci-flow check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts grt route final resume-grt resume-route resume-final eco ci ci-function ci-flow check-floorplan test-check-floorplan \
 	mode-timing picture grid-trial views own-checks model signoff signoff-early clean-flow
 
 # Flow stages; ORFS writes a database after each
@@ -49,6 +49,19 @@ route:
 
 final:
 	$(ORFS) finish
+
+# The same stages from the database that the one before saved, whatever the
+# files' dates: a new checkout is newer than build/, so the targets above
+# would start again from synthesis. Redo a stage when its inputs' content
+# changed, not their dates.
+resume-grt:
+	$(ORFS) do-5_1_grt
+
+resume-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+resume-final:
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ECO on the routed database, finished as the flow variant "eco": repair at
 # both corners on extracted parasitics, incremental route, then the flow's
