@@ -66,7 +66,8 @@ Open, each in signoff/pending with its figure from run 9's full sign-off run:
   about 50 ps after those registers. Capture added the scan reset bypass (-57.4 ps), whose
   bound had lost the insertion delay. In capture it now counts the capture clock's arrival.
 * Slew above 320 ps on 143 to 236 routed pins a corner, mostly inside the staging collars. Run 10
-  repairs to a margin of 25%, and `make eco` runs `repair_design` on the routed wires.
+  repairs to a margin of 25%, and `make eco` sizes up the drivers of the nets that miss on the
+  routed wires (`flow/eco_electrical.tcl`; `repair_design` stops there with RSZ-0074).
 * Static IR drop of 4.45% (VDD) and 5.02% (VSS) against 2.4% (design review B1). Run 10's grid,
   with 2 um M8/M9 straps at 6.25 um and denser M5 and M7, reads 1.7% in trials on run 9's layout.
   It costs routing: run 10's global route needed 28 extra iterations to clear the SRAM channels.
@@ -91,6 +92,7 @@ Open, each in signoff/pending with its figure from run 9's full sign-off run:
 | Target | Does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage from the one before |
+| `make resume-grt`, `resume-route`, `resume-final` | the same stages from the database that the stage before saved, whatever the files' dates (a new checkout is newer than `build/`) |
 | `make ci` | the CI checks: tests, the bench under sign-off, the flow through global placement, the floorplan check and the early sign-off |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make signoff` | the whole flow and the full sign-off run |
