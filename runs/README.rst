@@ -29,7 +29,7 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 10     750c229      24      synthesis       82,822           --         --          --      --        --    --
 10     750c229      24      detailed place  93,186           -32.2      -163        -17.9   --        --    47.8% util
 10     750c229      24      clock tree      95,565           -19.9      -355        -67.7   --        --    49.0% util
-10     750c229      24      global route    --               +0.08      --          +15.0   0         --    --
+10     750c229      24      global route    109,057          -154.4     -1,162      -54.7   0         --    53.5% util
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -41,8 +41,9 @@ Records
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
 * ``run10.rst``: run 10, the fixes from run 9's sign-off run. Its clock-tree row is in the func
-  mode from ``flow/mode_timing.tcl``, its global-route row the flow's repair log on its own
-  constraints with both corners (hold against a 15 ps margin).
+  mode from ``flow/mode_timing.tcl``, its global-route row the stage's own report after its last
+  incremental route, on the flow's constraints with both corners (repair had reached +0.08 ps of
+  setup and +15.0 ps of hold before that route).
 * ``first_pass.rst``: run 9, the frozen RTL through placement, the clock tree with balanced clock
   gates, the shift and capture modes after the tree, routing, the full sign-off run and the ECO.
   Its clock-tree row is in the func mode from ``flow/mode_timing.tcl``.

@@ -94,8 +94,40 @@ SRAM's read address, and the wakeup compare), and met setup (+0.08 ps). Hold rep
 
    1360 |  0 |  947 |  0 |  +0.9% | -92.534 | -917.256 | fills.g_buffer[3].entry_data[77]$_DFF_P_/SI
 
-Hold repair went on for 78 minutes and in the end mended that path too: 1,439 more hold cells,
-worst hold +15.0 ps against the 15 ps margin. Detailed routing has not started.
+Repair of setup and hold together took 78 minutes (4,654 s) and in the end mended that path too:
+1,439 more hold cells, worst hold +15.0 ps against the 15 ps margin.
+
+Global route, again
+===================
+
+The session that ran the stage ended while it was reporting its metrics, before it wrote
+``5_1_grt.odb``. The next session ran the stage again from ``4_cts.odb`` (``make resume-grt``, eight
+threads, seed 7) and its log repeated the first one's figures: no overflow after 28 extra
+iterations, 743 buffers from ``repair_design``, 2,455 setup endpoints, 1,439 hold cells and worst
+hold +15.002 ps at the end of repair. It took 3 h 26 min (12,386 s; peak 4.8 GB): pin access 10
+minutes, global route 55, ``repair_design`` 9, repair of setup and hold 86 (5,170 s), and the
+incremental route after it 33 (1,970 s).
+
+That last incremental route undoes much of the repair. Detailed placement legalizes the new
+cells, and the nets it moves are routed again through the congested channels. The stage's own
+report, after it, on the flow's constraints with both corners:
+
+.. code-block:: text
+
+   globalroute__timing__setup__ws     -154.395     (+0.08 at the end of repair)
+   globalroute__timing__setup__tns    -1162.31
+   globalroute__timing__hold__ws       -54.725     (+15.0 at the end of repair)
+   globalroute__timing__drv__max_slew  99
+   globalroute__design__instance__count  109057    (53.5% utilization)
+
+The worst setup path runs from ``park_entries.picked_index_q[0]`` to
+``park_entries.align_buffer_index[0]`` with two long nets: 91 ps of wire into ``clone30917`` (a
+clone that repair made), at 272 ps of slew, and 131 ps into ``_141465_``, at 393 ps. The worst hold
+path, ``fills.port_data[172]`` to ``fills.read_fill_data[172]`` at the fast corner, has its capture
+clock 112 ps late: the nets from the clock root's branch to the leaf buffer and from there to the
+fill buffer's clock gate take 30 and 54 ps of wire, and the gate's clock pin sees 162 ps of slew.
+Run 9 showed the same drift on a smaller scale (-49.3 ps at the end of global route, -63.3 ps
+routed).
 
 Grid against routing
 ====================
@@ -109,13 +141,19 @@ Grid                                                   Extra iterations  Drop on
 Run 10 (M5 0.216 um at 2.7 um)                         28                1.67% / 1.72%
 Run 10, one cut per via from the rails to M5           29                not solved
 M5 0.408 um at 5.4 um, one cut per via from the rails  17                2.21% / 2.15%
-M5 0.408 um at 5.4 um, full via arrays                 not routed        1.92% / 1.95%
+M5 0.408 um at 5.4 um, full via arrays                 18                1.92% / 1.95%
 =====================================================  ================  =========================
 
 One cut per rail via gave M3 15% more resource in the router's count (1,428,829 against
 1,244,033 original tracks) but no easier route (29 iterations), while the wider, sparser M5 with
-half the stacks (1,447,502) routed in 17. So the number of stacks counts, not their size. The SRAM bars
-take their power through the macro grid's own M4 to M5 vias, which keep their full arrays.
+half the stacks (1,447,502) routed in 17. So the number of stacks counts, not their size. The SRAM
+bars take their power through the macro grid's own M4 to M5 vias, which keep their full arrays.
+
+The sparse, wide M5 with full via arrays was routed in the next session on the same database
+(``pdngen -ripup``, then the same global route, ``BUMP_PITCH`` 50 and halos of 2 um given as in
+the flow). It cleared in 18 extra iterations, with 1,343,908 um of wire against run 10's
+1,356,585 um, and its drop in the trial on run 9's layout keeps a fifth of the limit in hand
+(1.9% against 2.4%).
 
 What failed or was left out
 ===========================
