@@ -72,5 +72,12 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Global routing picks each net's layers by their resistance. On run 10's
+# clock-tree database the same global route read -287.8 ps of setup (TNS
+# -162,784 ps) and -129.2 ps of hold without it, and -64.4 ps (TNS -3,051)
+# and -18.6 ps with it, as demand moved from M2, M3 and M5 to M6 and M7.
+# -critical_nets_percentage 10 alone changed nothing. (runs/run10.rst)
+export ENABLE_RESISTANCE_AWARE = 1
+
 # Final database
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl

@@ -155,6 +155,34 @@ the flow). It cleared in 18 extra iterations, with 1,343,908 um of wire against 
 1,356,585 um, and its drop in the trial on run 9's layout keeps a fifth of the limit in hand
 (1.9% against 2.4%).
 
+Layer assignment by resistance
+==============================
+
+The long nets of the worst paths above sit on the lower layers. The global router can pick each
+net's layers by their resistance (``-resistance_aware``, which ORFS passes when
+``ENABLE_RESISTANCE_AWARE`` is 1), and it can prefer the nets of worst slack through its
+congestion iterations (``-critical_nets_percentage``). Four global routes of run 10's
+``4_cts.odb``, each with the grid rebuilt (``pdngen -ripup``) and the flow's layer adjustment of
+0.25, were timed with the func constraints at the slow corner on their own parasitics, before any
+repair:
+
+========================================  ==========  =======  =========  =========  ========  =========
+Grid and options                          Iterations  Minutes  Setup WNS  Setup TNS  Hold WNS  Wire (um)
+========================================  ==========  =======  =========  =========  ========  =========
+Run 10's grid                             27          53       -287.8     -162,784   -129.2    1,361,853
+Run 10's grid, critical nets 10%          27          53       -287.8     -162,784   -129.2    1,361,853
+Run 10's grid, by resistance              27          58       -64.4      -3,051     -18.6     1,338,356
+Sparse M5 with full arrays, both options  18          36       -67.6      -2,369     -9.9      1,323,680
+========================================  ==========  =======  =========  =========  ========  =========
+
+With the layers picked by resistance, demand moved from M2 (62.5% to 60.0%), M3 and M5 to M6
+(48.1% to 53.4%) and M7 (9.5% to 12.5%), and setup improved by 223 ps before repair. The critical-net
+option changed nothing at 10%. The flow now sets ``ENABLE_RESISTANCE_AWARE = 1``
+(``flow/config.mk``), which the main global route and each incremental one take. The sparse M5
+gives about the same timing and routes 22 minutes faster, but it needs a new floorplan. The
+four routes ran side by side with three threads each, so their minutes are not the flow's, and
+with the grid rebuilt the plain route took 27 extra iterations where the flow's took 28.
+
 What failed or was left out
 ===========================
 
@@ -169,6 +197,11 @@ What failed or was left out
 
 Next
 ====
+
+The database ``5_1_grt.odb`` written by the rerun above is kept (``results/.../run10/``), but its
+detailed route would start from -154 ps. The global route stage runs again from ``4_cts.odb``
+with the layers picked by resistance (``make resume-grt``, run 11 in the table), and detailed
+routing, the ECO and the full sign-off run follow from it. What was planned before the trials:
 
 Two ways on. Run 10's global route is clean and met setup on the flow's constraints, so
 detailed routing (over three hours), the ECO and the sign-off run can go on from it. Or run 11

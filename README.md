@@ -16,7 +16,10 @@ the full sign-off run on that layout, setup misses by 63 ps at SS, some routed n
 out of time in four checks (clocks, sdc, constrained, exceptions). That run gives SIGNOFF FAIL,
 and every miss is in signoff/pending (runs/first_pass.rst). Run 10 carries the fixes (the
 parked-load count, a reworked power grid, scan port buffers, slew margins) and has reached
-global route, with setup and hold met on the flow's constraints (runs/run10.rst).
+global route. Repair there met setup and hold on the flow's constraints, but the incremental
+route after it, through the congested SRAM channels, leaves -154 ps of setup and -55 ps of hold
+in the stage's own report (runs/run10.rst). Detailed routing, the ECO and the full sign-off run
+of run 10 are still to come.
 
 ## Targets and results
 
@@ -70,7 +73,9 @@ Open, each in signoff/pending with its figure from run 9's full sign-off run:
   routed wires (`flow/eco_electrical.tcl`; `repair_design` stops there with RSZ-0074).
 * Static IR drop of 4.45% (VDD) and 5.02% (VSS) against 2.4% (design review B1). Run 10's grid,
   with 2 um M8/M9 straps at 6.25 um and denser M5 and M7, reads 1.7% in trials on run 9's layout.
-  It costs routing: run 10's global route needed 28 extra iterations to clear the SRAM channels.
+  It costs routing: run 10's global route needed 28 extra iterations to clear the SRAM channels,
+  and the routes that repair's legalization moved come back longer (the setup and hold above). A
+  sparser, wider M5 with full via arrays routes in 18 and reads 1.9%.
 * The scan ports had no port buffers. The scan script adds them in run 10.
 * The timing audit behind clocks, sdc, constrained and exceptions needs about four hours a mode at
   this size; patience is now 6.
