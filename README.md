@@ -18,8 +18,11 @@ and every miss is in signoff/pending (runs/first_pass.rst). Run 10 carries the f
 parked-load count, a reworked power grid, scan port buffers, slew margins) and has reached
 global route. Repair there met setup and hold on the flow's constraints, but the incremental
 route after it, through the congested SRAM channels, leaves -154 ps of setup and -55 ps of hold
-in the stage's own report (runs/run10.rst). Detailed routing, the ECO and the full sign-off run
-of run 10 are still to come.
+in the stage's own report (runs/run10.rst). Trials on its clock-tree database show the cause:
+long nets left on M2 to M5. With the global router picking layers by resistance, now set in the
+flow, the same route reads -64 ps before any repair instead of -288 ps. Run 11 takes run 10's
+clock tree through global route again with that setting; its detailed routing, the ECO and the
+full sign-off run are still to come.
 
 ## Targets and results
 
