@@ -30,10 +30,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # The SRAMs draw about 8 mW each through M4 bars that only the M5 straps
-# crossing them can reach, so M5 is wide and dense. M5 and M7 carry little
-# signal wiring here (a quarter and a thirtieth of their tracks in run 9),
-# M6 nearly half, so M6 keeps its pitch and M7 takes the extra metal.
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+# crossing them can reach, so M5 is wide. It is wide rather than dense
+# because every M5 strap brings a via stack from the rails through M3 and M4,
+# and at a 2.7 um pitch those stacks crowded the SRAM channels for the global
+# router. M6 carries nearly half its tracks in signal wiring, M7 little, so M6
+# keeps its pitch and M7 takes the extra metal.
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
