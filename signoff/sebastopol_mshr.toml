@@ -103,14 +103,17 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # The kit's SRAM views, with models of our own: the kit ships a stub for the
-# single-port macro and a model with other ports for the register file.
+# single-port macro and a model with other ports for the register file. The
+# bench's BIST march monitor is bound into both models, because the bench may
+# not reach into the design and a model sees its macro's own ports in RTL and
+# netlists alike.
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
+model = ["rtl/macros/fakeregfile_128x64.sv", "tb/bist_march_monitor.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
+model = ["rtl/macros/fakeram7_128x64.sv", "tb/bist_march_monitor.sv"]
 
 # Scan is inserted by the flow's own script after synthesis
 [[inserted]]

@@ -389,9 +389,94 @@
 
   task automatic bist_start();
     logic [63:0] value;
+    march_arm();
     tap_ir(IR_MBIST_CTRL);
     tap_dr(1, 64'h1, value);
   endtask
+
+  // BIST march at the macros' own ports, seen by the monitors in the macro models
+  int unsigned march_starts = 0;
+  int unsigned march_checks = 0;
+  bit          march_armed = 0;
+  bit          march_window = 0;
+  bit          march_cut = 0;
+  bit          march_closed_before = 0;
+  int unsigned march_closed_cycles = 0;
+
+  function automatic void march_arm();
+    march_starts++;
+    march_armed = 1;
+    march_window = 0;
+    march_cut = 0;
+    march_closed_before = 0;
+    march_closed_cycles = 0;
+  endfunction
+
+  // Within the LSU hold, l2_fill_ready is low for single cycles given to late stores and,
+  // for longer, from the cycle the drained block is idle until the start request falls.
+  // That stretch is the run. The engine has the collars for all of it, so every access
+  // in it must be the march's. A core reset cuts the run, and only a prefix is due then.
+  function automatic void march_step();
+    bit closed = !lsu_st_ready && !lsu_ld_ready && !l2_fill_ready;
+
+    if (!march_armed)
+      return;
+
+    // a reset before the engine took the collars leaves no march, and finish_run reports the start
+    if (!rst_n) begin
+      march_cut = march_window;
+      march_armed = march_window;
+      march_closed_before = 1;
+      bist_march::recording = 0;
+      return;
+    end
+
+    if (closed && !march_closed_before) begin
+      bist_march::open();
+      march_closed_cycles = 0;
+    end
+    if (closed)
+      march_closed_cycles++;
+    if (march_closed_cycles > 1)
+      march_window = 1;
+    march_closed_before = closed;
+
+    if (l2_fill_ready)
+      bist_march::recording = 0;
+    if (march_window && (lsu_st_ready || lsu_ld_ready || l2_fill_ready)) begin
+      bist_march::recording = 0;
+      march_armed = 0;
+      march_check();
+    end
+  endfunction
+
+  function automatic void march_check();
+    int masked = 0;
+    int errors_before = errors;
+    march_checks++;
+    foreach (bist_march::macro_name[i]) begin
+      string name = bist_march::macro_name[i];
+      int seen = bist_march::position[i];
+      int due = bist_march::expected_length[i];
+      masked += int'(bist_march::macro_masked[i]);
+      if (bist_march::mismatch[i] != "")
+        fail($sformatf("BIST at %s: %s", name, bist_march::mismatch[i]));
+      else if (seen == 0)
+        fail($sformatf("BIST at %s: no operation while the engine held the collars", name));
+      else if (!march_cut && seen != due)
+        fail($sformatf("BIST at %s: %0d operations, the march has %0d", name, seen, due));
+    end
+    if (bist_march::macro_name.size() != 9 || masked != 5)
+      fail($sformatf("march monitors in %0d macro models, %0d of them register files; expected nine and five",
+                     bist_march::macro_name.size(), masked));
+    if (errors > errors_before)
+      return;
+    if (march_cut)
+      $display("BIST march at the macro ports: a prefix up to the core reset, in %0d closed cycles", march_closed_cycles);
+    else
+      $display("BIST march at the macro ports: %0d macros, %0d of them with the mask element, in %0d closed cycles",
+               bist_march::macro_name.size(), masked, march_closed_cycles);
+  endfunction
 
   task automatic bist_status(output logic [31:0] status);
     logic [63:0] value;
@@ -518,6 +603,8 @@
   task automatic finish_run();
     drain();
     check_final_image();
+    if (march_checks != march_starts)
+      fail($sformatf("%0d BIST starts, but the march was checked at the macros for %0d", march_starts, march_checks));
     $display("stores: %0d to the block, %0d L1 hits; loads: %0d answered with data, %0d replays, %0d L1 hits",
              count_store, stat_local_store, count_data, count_replay, stat_local_load);
     $display("fill latency max %0d cycles, late store latency max %0d cycles", fill_latency_max, late_latency_max);

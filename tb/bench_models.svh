@@ -1036,6 +1036,7 @@
   task automatic step();
     cycle++;
     tex_port();
+    march_step();
 
     // the netlist carries chain data on scan_out only in test_mode
     if (test_mode !== 1'b1 && scan_out !== 16'h0)
