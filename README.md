@@ -38,7 +38,7 @@ full sign-off run are still to come.
 | Setup at SS, shift, and at FF | WNS at least 0 | met | full sign-off run, run 9 routed |
 | Hold at SS and FF, every mode | at least 0 | +22.2 ps SS, +1.0 ps FF | full sign-off run, run 9 routed |
 | Slew | at most 320 ps | 387 ps worst, 143 to 236 pins a corner | full sign-off run, run 9 routed |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | full sign-off run; again on 750c229 (`--only bench,coverage,mutants`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only bench,coverage,mutants`, commit 166d074 (29 of 30 in run 9's full sign-off run) |
 | Coverage of lines and branches | 90% | 99.76% and 99.75% | `signoff run --only coverage`, commit db91950; passes in the full run and on 750c229 |
 | Gate-level bench runs | every run passes on the final netlist | 16 of 16 (fill latency and BIST count asserted) | full sign-off run, run 9 routed |
 | Utilization | 46% at the floorplan | 46.0% at the floorplan, 52% routed | run 9 |
@@ -85,10 +85,13 @@ Open, each in signoff/pending with its figure from run 9's full sign-off run:
 * Hold cells are a tenth of the instances (10,288 after run 10's tree). Most sit on scan paths
   between flops on different clock branches, not at the SRAMs (design review P1,
   `scripts/hold_cells.py`), and detailed routing takes over three hours.
-* One mutant survives: bit 4 of the BIST address register in a staging SRAM's collar, inverted.
-  The march then visits the addresses in another order, which a fault-free macro model cannot
-  tell apart. A bench run with a faulty macro model and a failing-address readout would catch it;
-  the bench has neither yet.
+* The BIST march monitor (`tb/bist_march_monitor.sv`) is bound into the two SRAM models, since
+  the bench may not reach into the design, and finds each run's window from the ports (the
+  stretch of the LSU hold in which `l2_fill_ready` stays low). It does not check idle cycles
+  between operations, data bits outside the write mask, or addresses on cycles without an enable,
+  and a run cut by reset only has to show a correct prefix. The single-port model's failure path
+  has not been shown failing on a bad input of its own; the register file's has (an inverted
+  address bit in a scratch copy of its collar fails `test=bist` and `test=review`).
 * A refetch racing an L1 write-back of the same sector needs a system rule between L1 and L2.
 * The design is about 83,000 cells after synthesis against the specification's estimate of 50,000
   (within the locked ceiling of 100,000).
