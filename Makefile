@@ -25,7 +25,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OR_SEED=7 \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final resume-grt resume-route resume-final eco ci ci-function ci-flow check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts grt route final resume-cts resume-grt resume-route resume-final eco ci ci-function ci-flow check-floorplan test-check-floorplan \
 	mode-timing picture grid-trial views own-checks model signoff signoff-early clean-flow
 
 # Flow stages; ORFS writes a database after each
@@ -54,6 +54,9 @@ final:
 # files' dates: a new checkout is newer than build/, so the targets above
 # would start again from synthesis. Redo a stage when its inputs' content
 # changed, not their dates.
+resume-cts:
+	$(ORFS) do-4_1_cts do-4_cts
+
 resume-grt:
 	$(ORFS) do-5_1_grt
 

@@ -26,8 +26,11 @@ if {![info exists ::macro_clock_pins]} {
   return
 }
 
-# After the tree: each SRAM clock pin joins the nearest leaf of the register
-# tree that its old net now feeds.
+# After the tree: each SRAM gets a clock buffer of its own, driven from the
+# net above the register leaf nearest to its clock pins. Hung on the leaf
+# itself, the macro's two 25 fF pins at the end of a long wire slowed the
+# clock edge of the leaf's registers to 96 ps at typical (run 9, against
+# 60 ps), and the macro was clocked late against the registers that read it.
 proc leaf_nets {net} {
   set leaves {}
   set queue [list $net]
@@ -51,31 +54,72 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-proc net_driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
-  return {0 0}
+  return ""
 }
 
+# A point 3 um off the macro edge nearest to the pin, outside the 2 um halo,
+# in database units
+proc beside_macro {iterm} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [$inst getLocation] x y }
+  set step [expr {3 * $dbu}]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  return [list $x $y]
+}
+
+set sram_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm name
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
+  dict lappend sram_pins [[$iterm getInst] getName] $entry
+}
+# BUFx16f: behind a BUFx12 the macros' 50 fF came out up to 27 ps after the
+# registers on the leaves beside them, behind a BUFx16f within 16 ps
+set sram_buffer_cell BUFx16f_ASAP7_75t_L
+set count 0
+dict for {macro entries} $sram_pins {
+  lassign [lindex $entries 0] iterm name
+  lassign [$iterm getAvgXY] found x y
   set root [$block findNet $name]
   if {$root eq "NULL"} {
-    utl::error FLW 731 "Clock tree: net $name of [[$iterm getInst] getName] is gone."
+    utl::error FLW 731 "Clock tree: net $name of $macro is gone."
   }
+  set best ""
   foreach leaf [leaf_nets $root] {
-    lassign [net_driver_location $leaf] leaf_x leaf_y
+    lassign [[net_driver $leaf] getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set parent [[[net_driver $best] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer_cell] sram_clock_buffer_$count]
+  set clock_net [odb::dbNet_create $block sram_clock_net_$count]
+  $clock_net setSigType [$parent getSigType]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  foreach entry $entries {
+    [lindex $entry 0] connect $clock_net
+  }
+  lassign [beside_macro $iterm] buffer_x buffer_y
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  incr count
+  utl::info FLW 734 "Clock tree: $macro clocked by its own buffer beside the leaf [$best getName]."
 }
+global_connect
 
 # The tree as built, with the SRAMs on it, for work on the steps below
 orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
@@ -185,3 +229,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Cells that repair added above get their supply pins here too, so that the
+# saved database is whole
+global_connect

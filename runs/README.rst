@@ -30,6 +30,10 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 10     750c229      24      detailed place  93,186           -32.2      -163        -17.9   --        --    47.8% util
 10     750c229      24      clock tree      95,565           -19.9      -355        -67.7   --        --    49.0% util
 10     750c229      24      global route    109,057          -154.4     -1,162      -54.7   0         --    53.5% util
+11     750c229      24      synthesis       82,822           --         --          --      --        --    --
+11     750c229      24      detailed place  93,252           +2.5       0           -18.0   --        --    47.8% util
+11     750c229      24      clock tree      95,678           -7.6       -20         +1.8    --        --    49.1% util
+11     750c229      24      global route    106,466          +0.5       0           +9.3    0         --    52.7% util
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -40,6 +44,10 @@ Records
   clock tree and the first placement of the current RTL.
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
+* ``run11.rst``: run 11, the sparse M5 grid and layers picked by resistance, through global
+  route in a third of run 10's time, and the SRAM clock pins behind the typical-corner clock
+  slew. Its clock-tree row is in the func mode from ``flow/mode_timing.tcl``, its global-route
+  row the stage's own report.
 * ``run10.rst``: run 10, the fixes from run 9's sign-off run. Its clock-tree row is in the func
   mode from ``flow/mode_timing.tcl``, its global-route row the stage's own report after its last
   incremental route, on the flow's constraints with both corners (repair had reached +0.08 ps of

@@ -1,0 +1,133 @@
+=============================================
+Run 11: sparse M5 grid, layers by resistance
+=============================================
+
+Run 11 is run 10's RTL (750c229) through the flow again from synthesis, since the build folder
+had to be rebuilt. Starting over allowed a new floorplan, so it takes the grid that routed
+best in run 10's trials: M5 straps of 0.408 um at 5.4 um with full via arrays (214011a,
+trial K in ``runs/power_grid.rst``). Global routing picks layers by resistance
+(``ENABLE_RESISTANCE_AWARE``). Threads are pinned at eight and the placer's seed at 7.
+
+Synthesis and placement
+=======================
+
+Synthesis gives 82,822 cells, as in run 10. pdngen leaves out the M4-to-M5 vias at two SRAM
+edges (44 on VSS at the west edge of ``mask_ram``, 28 on VDD in the halo west of
+``g_staging[0]``, warnings PDN-0110 and PDN-0195). The grid check finds every shape of both
+nets connected.
+
+Detailed placement has 93,252 instances at 47.8%. On the flow's constraints at the slow corner,
+with ideal clocks, setup is met (+2.5 ps, run 10: -32.2 ps) and hold reads -18.0 ps. The
+floorplan check and the early sign-off run on ``3_3_place_gp.odb`` pass (sdc, constrained,
+exceptions, taps).
+
+Clock tree
+==========
+
+The free registers arrive at 378.3 ps on average, and the 12 clock gates' registers within
+19 ps of that. One gate needed a buffer (``writeback.g_group[2]``, 362.6 to 391.8 ps). Hold
+repair faced 9,636 endpoints and left one SRAM input, as in run 10:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+       final |   7 |  342 |  0 | +6.7% | -33.758 | -66.343 | mask_ram/macro/wmask_in[9]
+
+``scripts/hold_cells.py`` counts 10,168 hold cells (run 10: 10,288): 5,860 feed scan inputs
+only, 1,778 scan inputs and logic, 1,504 logic, and 894 SRAM inputs. ``flow/mode_timing.tcl`` on
+``4_cts.odb``, slow corner, placement parasitics:
+
+=========  ==========  ==========  ==========
+Mode       Setup WNS   Setup TNS   Hold
+=========  ==========  ==========  ==========
+func       -7.6 ps     -20 ps      +1.8 ps
+capture    -33.5 ps    -219 ps     +1.8 ps
+bist       -6.9 ps     -9 ps       +1.8 ps
+tap        -33.5 ps    -219 ps     +1.8 ps
+shift      met         0           +0.5 ps
+=========  ==========  ==========  ==========
+
+The func miss is the free-entry search into a parked-load SRAM's address, and capture's the
+BIST select into a staging SRAM's read address, both of which repair after global routing met.
+
+The project's own checks on ``4_cts.odb``: the scan shift simulation passes on all 16 chains
+(794 or 795 flops, 0.13% apart), the four-state reset simulation passes, and SLVT cells are
+13.2%. The floorplan check failed one item:
+
+.. code-block:: text
+
+   FAIL  every supply pin is on its supply net (25206 not) ['clone19841/VDD', ...]
+
+Those are the cells that repair added in the clock-tree hook. The next stage connects them when
+it loads the database, but the saved ``4_cts.odb`` lacked them, so the hook now ends with
+``global_connect``.
+
+Global route
+============
+
+The route cleared in 18 extra iterations (run 10: 28) and 39 minutes, with no overflow:
+
+=====  ==============  ==============
+Layer  Run 10 usage    Run 11 usage
+=====  ==============  ==============
+M2     62.2%           59.1%
+M3     53.6%           50.2%
+M4     56.6%           56.5%
+M5     35.6%           29.7%
+M6     48.6%           51.2%
+M7     9.2%            10.6%
+Wire   1,356,585 um    1,318,761 um
+=====  ==============  ==============
+
+Repair then had far less to do than in run 10:
+
+============================================  =====================  =====================
+Step                                          Run 10                 Run 11
+============================================  =====================  =====================
+``repair_design``, slew violations            517 (743 buffers)      359 (432 buffers)
+Setup before repair                           -281.8 ps, 2,455 ends  -93.6 ps, 491 ends
+Hold endpoints before repair                  1,538                  200
+Setup and hold repair                         5,170 s                357 s
+Incremental route after repair                1,970 s                14 s
+Whole stage                                   12,386 s               4,857 s
+============================================  =====================  =====================
+
+The worst setup path before repair was the BIST select into ``g_staging[0]``'s read address.
+The stage's own report after the last incremental route, on the flow's constraints with both
+corners:
+
+.. code-block:: text
+
+   globalroute__timing__setup__ws        0.546    (run 10: -154.4)
+   globalroute__timing__setup__tns       0
+   globalroute__timing__hold__ws         9.269    (run 10: -54.7)
+   globalroute__timing__drv__max_slew    0        (run 10: 99)
+   globalroute__design__instance__count  106466   (52.7% utilization)
+
+So the incremental route no longer undoes the repair, as it did in run 10, where the long nets
+that legalization moved were routed again on the lower layers.
+
+SRAM clock pins and clock slew
+==============================
+
+Run 9's sign-off run found the clock slew at the typical corner above the 60 ps limit on nine
+register clock pins, all on one leaf (``l1_writes.late_q[106]``, 96.1 ps). Run 11's tree shows
+the cause. The hook hangs each SRAM's clock pins on the register leaf nearest to the macro, but
+measured from the macro's lower-left corner, while the pins sit near its upper end. On the leaf
+that took ``g_staging[1]``'s read and write clocks, the two 25 fF pins and their wire are most
+of the 63 fF that the BUFx12 drives, and its registers see up to 59.9 ps at the typical corner
+before any routing (placement parasitics, M5 clock wire).
+
+The hook now gives each SRAM a clock buffer of its own: a BUFx16f on the net above the leaf
+nearest to the pins, placed 3 um off the macro edge beside them. Tried on ``4_cts.odb`` (slow
+corner, M5 clock wire), the buffers' outputs arrive within -1 to +16 ps of the registers on the
+leaves beside them (+7 to +27 ps with a BUFx12), and the worst register clock slew at the slow
+corner is 40.8 ps. Clocking the SRAMs no later than their neighbours also helps the SRAM read
+paths into the writeback registers, which missed setup in run 9 with the SRAMs clocked about
+50 ps late. Run 12 takes this from run 11's placement.
+
+Detailed route
+==============
+
+Detailed routing of ``5_1_grt.odb`` runs with the flow's defaults and eight threads
+(``make resume-route``).
