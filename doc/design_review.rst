@@ -302,7 +302,11 @@ open, and the table says so.
        without a hold cell in run 9's sign-off run), and the flow's 15 ps
        hold margin gives most of them one HB4 cell. Next: less of that
        margin on the scan paths, which the flow's repair, with one margin
-       for every path, does not offer.
+       for every path, does not offer. From run 12 each SRAM has a clock
+       buffer of its own beside its pins, driven from the net above the
+       nearest register leaf. That took the hold cells at SRAM inputs from
+       894 (run 11) to 681, and the typical-corner clock slew of the leaf
+       that had carried the pins from 59.9 to under 30 ps before routing.
      - Open
      - runs/clock_tree.rst, runs/first_pass.rst.
    * - T1

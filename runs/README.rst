@@ -34,6 +34,8 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 11     750c229      24      detailed place  93,252           +2.5       0           -18.0   --        --    47.8% util
 11     750c229      24      clock tree      95,678           -7.6       -20         +1.8    --        --    49.1% util
 11     750c229      24      global route    106,466          +0.5       0           +9.3    0         --    52.7% util
+12     750c229      24      clock tree      95,678           -6.9       -16         +12.4   --        --    49.1% util
+12     750c229      24      global route    105,870          +0.5       0           +8.8    0         --    52.5% util
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -44,10 +46,10 @@ Records
   clock tree and the first placement of the current RTL.
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
-* ``run11.rst``: run 11, the sparse M5 grid and layers picked by resistance, through global
+* ``run11.rst``: runs 11 and 12, the sparse M5 grid and layers picked by resistance, through global
   route in a third of run 10's time, and the SRAM clock pins behind the typical-corner clock
-  slew. Its clock-tree row is in the func mode from ``flow/mode_timing.tcl``, its global-route
-  row the stage's own report.
+  slew, which run 12 mends with a clock buffer for each SRAM. The clock-tree rows are in the
+  func mode from ``flow/mode_timing.tcl``, the global-route rows the stage's own report.
 * ``run10.rst``: run 10, the fixes from run 9's sign-off run. Its clock-tree row is in the func
   mode from ``flow/mode_timing.tcl``, its global-route row the stage's own report after its last
   incremental route, on the flow's constraints with both corners (repair had reached +0.08 ps of

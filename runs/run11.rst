@@ -1,6 +1,6 @@
-=============================================
-Run 11: sparse M5 grid, layers by resistance
-=============================================
+=======================================================
+Runs 11 and 12: sparse M5 grid, SRAM clock buffers
+=======================================================
 
 Run 11 is run 10's RTL (750c229) through the flow again from synthesis, since the build folder
 had to be rebuilt. Starting over allowed a new floorplan, so it takes the grid that routed
@@ -126,8 +126,62 @@ corner is 40.8 ps. Clocking the SRAMs no later than their neighbours also helps 
 paths into the writeback registers, which missed setup in run 9 with the SRAMs clocked about
 50 ps late. Run 12 takes this from run 11's placement.
 
+Run 12: SRAM clock buffers
+==========================
+
+Run 12 is the flow variant ``run12``, from run 11's ``3_place.odb`` with the clock-tree hook
+above (4238813). The tree is run 11's, and the hook reports each SRAM on its own buffer:
+
+.. code-block:: text
+
+   [INFO FLW-0734] Clock tree: g_staging\[1\].data_ram/macro clocked by its own buffer beside the leaf clknet_leaf_668_clk_regs.
+
+Hold repair after the tree met its margin to within 0.2 ps (+14.8 ps against 15), where run 11's
+stopped at -33.8 ps on an SRAM input. It took 9,576 hold cells, of which 681 feed SRAM inputs
+(run 11: 10,168 and 894). The worst register clock slew at the typical corner, with placement
+parasitics and the M5 clock wire, is 29.4 ps (run 11: 59.9 ps). ``flow/mode_timing.tcl`` on
+``4_cts.odb``, slow corner:
+
+=========  ==================  ==================  ==========
+Mode       Setup WNS           Setup TNS           Hold
+=========  ==================  ==================  ==========
+func       -6.9 ps (-7.6)      -16 ps (-20)        +12.4 ps
+capture    -6.9 ps (-33.5)     -16 ps (-219)       +12.4 ps
+bist       -6.9 ps (-6.9)      -9 ps (-9)          +12.4 ps
+tap        -6.9 ps (-33.5)     -16 ps (-219)       +12.4 ps
+shift      met                 0                   +14.2 ps
+=========  ==================  ==================  ==========
+
+Run 11's figures are in parentheses. The BIST select into the staging SRAMs' read address, worst
+in capture and tap in run 11, no longer shows: the staging SRAMs' clocks no longer arrive late.
+
+Global route needed 20 extra iterations (37 minutes, no overflow). Before repair, setup read
+-26.4 ps at 205 endpoints (``g_parked[1]``'s address; run 11: -93.6 ps at 491), and repair met
+it by resizing alone, with 174 hold cells. The stage took 4,248 s, and its report:
+
+.. code-block:: text
+
+   globalroute__timing__setup__ws        0.481
+   globalroute__timing__setup__tns       0
+   globalroute__timing__hold__ws         8.812
+   globalroute__timing__drv__max_slew    0
+   globalroute__design__instance__count  105870   (52.5% utilization)
+   globalroute__global_route__wirelength 1308653
+
 Detailed route
 ==============
 
-Detailed routing of ``5_1_grt.odb`` runs with the flow's defaults and eight threads
-(``make resume-route``).
+Run 11's ``5_1_grt.odb`` went on to detailed routing with the flow's defaults and eight threads
+(``make resume-route``), beside run 12's global route. The first pass took 57 minutes at a peak
+of 36.7 GB and left more to repair than run 9's (60,245 violations, against 49,558), most of
+them on M2 and M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 60245.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   4514    102   9359    142    759    121    390     90    874     47    252
+   eolKeepOut           0  14025      0   1863      0   2381      0    285      0     87      0     24
+
+The second pass ran at about six and a half minutes a tenth, so the route needs about three and
+a half hours in all, longer than was left in the session.

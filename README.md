@@ -14,15 +14,16 @@ and has had one change since, with its reason (750c229). Run 9 took it through r
 the full sign-off run on that layout, setup misses by 63 ps at SS, some routed nets break the
 320 ps slew limit, and the static IR drop is about twice its limit. The tool's timing audit ran
 out of time in four checks (clocks, sdc, constrained, exceptions). That run gives SIGNOFF FAIL,
-and every miss is in signoff/pending (runs/first_pass.rst). Run 10 carries the fixes (the
-parked-load count, a reworked power grid, scan port buffers, slew margins) and has reached
-global route. Repair there met setup and hold on the flow's constraints, but the incremental
-route after it, through the congested SRAM channels, leaves -154 ps of setup and -55 ps of hold
-in the stage's own report (runs/run10.rst). Trials on its clock-tree database show the cause:
-long nets left on M2 to M5. With the global router picking layers by resistance, now set in the
-flow, the same route reads -64 ps before any repair instead of -288 ps. Run 11 takes run 10's
-clock tree through global route again with that setting; its detailed routing, the ECO and the
-full sign-off run are still to come.
+and every miss is in signoff/pending (runs/first_pass.rst). Run 10 carried the fixes (the
+parked-load count, a reworked power grid, scan port buffers, slew margins), but the incremental
+route after repair at global route left -154 ps of setup (runs/run10.rst). Run 11 started again
+from synthesis with a sparser, wider M5 and the global router picking layers by resistance. Its
+global route met setup (+0.5 ps) and hold (+9.3 ps) on the flow's constraints, in 81 minutes
+against run 10's 3 h 26 min (runs/run11.rst). Its tree also showed why the clock slew missed at
+the typical corner: the SRAM clock pins loaded register leaves far from the pins. Run 12 gives
+each SRAM a clock buffer of its own, from run 11's placement, and has reached global route with
+setup and hold met. Detailed routing (over three and a half hours at this size), the ECO and the
+full sign-off run on the new layout are still to come.
 
 ## Targets and results
 
@@ -59,9 +60,9 @@ cycles.
 Closed: the specification and interface (doc/), the design review table, the two protocol models
 (`make model`), the RTL with 24 MSHRs and RTL freeze, the self-checking bench (eight runs, with
 mutants and coverage above their bars), the constraints of the five modes, the floorplan, grid,
-pin and scan scripts, the clock-tree structure (SRAM clock pins on the register leaves, clock
-gates balanced to the free registers), routing to GDS with DRC and LVS clean, and the project's
-own checks on the routed netlist.
+pin and scan scripts, the clock-tree structure (each SRAM on a clock buffer of its own beside the
+register leaves, clock gates balanced to the free registers), routing to GDS with DRC and LVS
+clean (run 9), and the project's own checks on the routed netlist.
 
 Open, each in signoff/pending with its figure from run 9's full sign-off run:
 
@@ -76,15 +77,18 @@ Open, each in signoff/pending with its figure from run 9's full sign-off run:
   routed wires (`flow/eco_electrical.tcl`; `repair_design` stops there with RSZ-0074).
 * Static IR drop of 4.45% (VDD) and 5.02% (VSS) against 2.4% (design review B1). Run 10's grid,
   with 2 um M8/M9 straps at 6.25 um and denser M5 and M7, reads 1.7% in trials on run 9's layout.
-  It costs routing: run 10's global route needed 28 extra iterations to clear the SRAM channels,
-  and the routes that repair's legalization moved come back longer (the setup and hold above). A
-  sparser, wider M5 with full via arrays routes in 18 and reads 1.9%.
+  It cost routing: run 10's global route needed 28 extra iterations to clear the SRAM channels.
+  Runs 11 and 12 have a sparser, wider M5 with full via arrays, which routes in 18 to 20 and reads
+  1.9% in the same trial.
 * The scan ports had no port buffers. The scan script adds them in run 10.
 * The timing audit behind clocks, sdc, constrained and exceptions needs about four hours a mode at
   this size; patience is now 6.
-* Hold cells are a tenth of the instances (10,288 after run 10's tree). Most sit on scan paths
-  between flops on different clock branches, not at the SRAMs (design review P1,
-  `scripts/hold_cells.py`), and detailed routing takes over three hours.
+* Clock slew at the typical corner, 96.1 ps against 60 ps on nine register clock pins of one leaf.
+  The SRAM clock pins hung on that leaf. Each SRAM now has its own clock buffer (run 12), which
+  leaves 29.4 ps on run 12's tree before routing.
+* Hold cells are a tenth of the instances (9,576 after run 12's tree, 681 of them at SRAM inputs).
+  Most sit on scan paths between neighbouring flops (design review P1, `scripts/hold_cells.py`),
+  and detailed routing takes over three and a half hours.
 * The BIST march monitor (`tb/bist_march_monitor.sv`) is bound into the two SRAM models, since
   the bench may not reach into the design, and finds each run's window from the ports (the
   stretch of the LSU hold in which `l2_fill_ready` stays low). It does not check idle cycles
@@ -103,7 +107,7 @@ Open, each in signoff/pending with its figure from run 9's full sign-off run:
 | Target | Does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage from the one before |
-| `make resume-grt`, `resume-route`, `resume-final` | the same stages from the database that the stage before saved, whatever the files' dates (a new checkout is newer than `build/`) |
+| `make resume-cts`, `resume-grt`, `resume-route`, `resume-final` | the same stages from the database that the stage before saved, whatever the files' dates (a new checkout is newer than `build/`) |
 | `make ci` | the CI checks: tests, the bench under sign-off, the flow through global placement, the floorplan check and the early sign-off |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make signoff` | the whole flow and the full sign-off run |
