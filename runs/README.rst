@@ -59,7 +59,8 @@ Records
   Its clock-tree row is in the func mode from ``flow/mode_timing.tcl``.
 
 ``placed.png`` is run 5's detailed placement, drawn by ``scripts/layout_picture.py`` from the
-database's DEF. ``routed.png`` is run 9's routed block, the flow's own ``final_routing`` picture
+database's DEF. ``run12_global_route.png`` is run 12's ``5_1_grt.odb``, drawn the same way from its
+DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 9's routed block, the flow's own ``final_routing`` picture
 from its final report, scaled to 900 pixels with ImageMagick's ``convert``.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run, written by

@@ -168,6 +168,8 @@ it by resizing alone, with 174 hold cells. The stage took 4,248 s, and its repor
    globalroute__design__instance__count  105870   (52.5% utilization)
    globalroute__global_route__wirelength 1308653
 
+.. image:: run12_global_route.png
+
 Detailed route
 ==============
 
