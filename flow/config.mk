@@ -78,6 +78,7 @@ export MAX_ROUTING_LAYER = M7
 # and -18.6 ps with it, as demand moved from M2, M3 and M5 to M6 and M7.
 # -critical_nets_percentage 10 alone changed nothing. (runs/run10.rst)
 export ENABLE_RESISTANCE_AWARE = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt.tcl
 
 # Final database
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl

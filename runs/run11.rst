@@ -168,6 +168,12 @@ it by resizing alone, with 174 hold cells. The stage took 4,248 s, and its repor
    globalroute__design__instance__count  105870   (52.5% utilization)
    globalroute__global_route__wirelength 1308653
 
+The project's own checks on run 12's ``5_1_grt.odb`` pass the scan shift simulation of all 16
+chains, the four-state reset and the SLVT share (13.3%). The floorplan check again found supply
+pins off their nets, 1,208 of them on the cells that repair added during global routing
+(``hold29854/VDD`` first). The route stage connects them when it loads the database, and the
+global-route stage now does so before it saves it (``flow/grt.tcl``).
+
 .. image:: run12_global_route.png
 
 Detailed route
