@@ -34,6 +34,7 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 11     750c229      24      detailed place  93,252           +2.5       0           -18.0   --        --    47.8% util
 11     750c229      24      clock tree      95,678           -7.6       -20         +1.8    --        --    49.1% util
 11     750c229      24      global route    106,466          +0.5       0           +9.3    0         --    52.7% util
+11     750c229      24      detailed route  --               --         --          --      --        --    stopped, 18,182 DRC after 2 passes
 12     750c229      24      clock tree      95,678           -6.9       -16         +12.4   --        --    49.1% util
 12     750c229      24      global route    105,870          +0.5       0           +8.8    0         --    52.5% util
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============

@@ -191,5 +191,17 @@ them on M2 and M3:
    Short                0   4514    102   9359    142    759    121    390     90    874     47    252
    eolKeepOut           0  14025      0   1863      0   2381      0    285      0     87      0     24
 
-The second pass ran at about six and a half minutes a tenth, so the route needs about three and
-a half hours in all, longer than was left in the session.
+The second pass took 70 minutes (peak 39.6 GB) and left 18,182 violations (run 9: 9,484 after
+52 minutes). Both passes shared the machine with run 12's global route and checks, which slowed
+them. At that rate the whole route needs close to four hours, more than the session had left, so
+it was stopped at the start of the third pass. Run 12 replaces run 11 from here: its clock tree
+and global route are now the flow's ``base`` results (run 11's are kept in ``run11``), and its
+detailed route is the next run, alone on the machine.
+
+What was not run
+================
+
+* Detailed routing to the end, the final database, the ECO and the full sign-off run, for both
+  runs. The pending figures are still run 9's.
+* Static drop on the new grid, other than the trial on run 9's layout (1.9%).
+* The timing audit (clocks, sdc, constrained, exceptions) on the new constraints and tree.
