@@ -37,6 +37,7 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 11     750c229      24      detailed route  --               --         --          --      --        --    stopped, 18,182 DRC after 2 passes
 12     750c229      24      clock tree      95,678           -6.9       -16         +12.4   --        --    49.1% util
 12     750c229      24      global route    105,870          +0.5       0           +8.8    0         --    52.5% util
+12     750c229      24      detailed route  --               --         --          --      --        --    killed, memory, 72 DRC at pass 12
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records

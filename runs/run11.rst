@@ -198,10 +198,58 @@ it was stopped at the start of the third pass. Run 12 replaces run 11 from here:
 and global route are now the flow's ``base`` results (run 11's are kept in ``run11``), and its
 detailed route is the next run, alone on the machine.
 
+Run 12's detailed route
+=======================
+
+Run 12's ``5_1_grt.odb`` went to detailed routing alone on the machine (``make resume-route``,
+eight threads, the flow's defaults). It was killed by the kernel for lack of memory in its
+fourteenth pass, the router's first "stubborn tiles" pass, after 5 h 13 min, and left no
+database:
+
+=========  =================  ==========
+Pass       Violations after   Minutes
+=========  =================  ==========
+0          61,101             55
+1          19,026             69
+2          17,262             57
+3          2,005              39
+4          537                24
+5          271                10
+6 to 12    183, 138, 114,     2 to 7
+           105, 81, 72, 72    each
+13         killed             14
+=========  =================  ==========
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 13th stubborn tiles iteration.
+       Completing 20% with 72 violations.
+       elapsed time = 00:13:22, memory = 47427.56 (MB).
+   Command terminated by signal 9
+   Elapsed time: 5:13:06[h:]min:sec. CPU time: user 135887.13 sys 2420.17 (736%). Peak memory: 49020328KB.
+
+The ordinary passes peaked at 39.4 GB; the stubborn-tiles pass took
+the process past the machine's 47 GB within 14 minutes. The passes also converged more slowly
+than run 9's (8,030 after the third pass against 17,262 here, 238 after the fourth against
+2,005). The router's report after pass 10 (``5_route_drc.rpt-10.rpt``) lists 81 violations, and
+every one is a short or spacing violation on M3 between a signal wire and VDD or VSS, spread over
+the die. Of the seven signal nets looked up in ``5_1_grt.odb``, four are nets of the scan enable
+tree that repair buffered (``load_slew19700``, ``wire19568`` and ``load_slew19634``, BUFx16f
+drivers of SE pins, and a net of SE pins in ``fills.g_buffer[3]``), the others
+logic nets. Which supply shapes on M3 they meet has not been looked at yet; the grid changed
+between run 9 and this run (trial K: M5 straps of 0.408 um at 5.4 um, with full via arrays down
+to the rails), and the via stacks from the M2 rails to the M5 straps are the first suspects.
+
+Next: a route that cannot lose the session's work. The route ends after a fixed number of
+passes (``DETAILED_ROUTE_END_ITERATION``), below the stubborn-tiles passes, so that its database
+is saved, and a scripted stage then repairs what is left with fewer threads. Before that, the
+remaining violations are placed against the grid's via stacks in the layout, to decide whether
+the stacks or the scan-enable buffers give way.
+
 What was not run
 ================
 
-* Detailed routing to the end, the final database, the ECO and the full sign-off run, for both
-  runs. The pending figures are still run 9's.
+* Detailed routing to the end (run 11 stopped, run 12 killed for memory), the final database,
+  the ECO and the full sign-off run. The pending figures are still run 9's.
 * Static drop on the new grid, other than the trial on run 9's layout (1.9%).
 * The timing audit (clocks, sdc, constrained, exceptions) on the new constraints and tree.

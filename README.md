@@ -22,8 +22,10 @@ global route met setup (+0.5 ps) and hold (+9.3 ps) on the flow's constraints, i
 against run 10's 3 h 26 min (runs/run11.rst). Its tree also showed why the clock slew missed at
 the typical corner: the SRAM clock pins loaded register leaves far from the pins. Run 12 gives
 each SRAM a clock buffer of its own, from run 11's placement, and has reached global route with
-setup and hold met. Detailed routing (over three and a half hours at this size), the ECO and the
-full sign-off run on the new layout are still to come.
+setup and hold met. Its detailed route ran alone for 5 h 13 min, came down to 72 violations, all on
+M3 (at pass 10 every one lay between a signal wire and the supply), and was then killed for lack of memory in the router's
+first stubborn-tiles pass, without a database (runs/run11.rst). The route, the ECO and the full
+sign-off run on the new layout are still to come.
 
 ## Targets and results
 
@@ -88,7 +90,9 @@ Open, each in signoff/pending with its figure from run 9's full sign-off run:
   leaves 29.4 ps on run 12's tree before routing.
 * Hold cells are a tenth of the instances (9,576 after run 12's tree, 681 of them at SRAM inputs).
   Most sit on scan paths between neighbouring flops (design review P1, `scripts/hold_cells.py`),
-  and detailed routing takes over three and a half hours.
+  and detailed routing takes over five hours.
+* Not a sign-off item yet: detailed routing of runs 11 and 12 has not finished. Run 12's was
+  killed for memory at 49 GB with 72 violations left, all on M3.
 * The BIST march monitor (`tb/bist_march_monitor.sv`) is bound into the two SRAM models, since
   the bench may not reach into the design, and finds each run's window from the ports (the
   stretch of the LSU hold in which `l2_fill_ready` stays low). It does not check idle cycles
