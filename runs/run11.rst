@@ -236,9 +236,11 @@ every one is a short or spacing violation on M3 between a signal wire and VDD or
 the die. Of the seven signal nets looked up in ``5_1_grt.odb``, four are nets of the scan enable
 tree that repair buffered (``load_slew19700``, ``wire19568`` and ``load_slew19634``, BUFx16f
 drivers of SE pins, and a net of SE pins in ``fills.g_buffer[3]``), the others
-logic nets. Which supply shapes on M3 they meet has not been looked at yet; the grid changed
-between run 9 and this run (trial K: M5 straps of 0.408 um at 5.4 um, with full via arrays down
-to the rails), and the via stacks from the M2 rails to the M5 straps are the first suspects.
+logic nets. The only supply shapes on M3 are the pads of the via stacks from the M2 rails to the
+M5 straps: in ``5_1_grt.odb`` VSS alone has 9,474 such stacks, each a VIA23 array of 11 cuts and a
+VIA34 array of 8 (``VIA23_1_11_36_36``, ``VIA34_1_8_58_52``), under the 0.408 um M5 straps of
+the new grid (trial K). Five of the violations looked up lie over flops and hold cells near a rail;
+they have not yet been matched to a stack shape by shape.
 
 Next: a route that cannot lose the session's work. The route ends after a fixed number of
 passes (``DETAILED_ROUTE_END_ITERATION``), below the stubborn-tiles passes, so that its database
