@@ -80,5 +80,15 @@ export MAX_ROUTING_LAYER = M7
 export ENABLE_RESISTANCE_AWARE = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt.tcl
 
+# Detailed routing stops after pass 12 and saves its database. With eight
+# threads run 12's route held about 35 GB between passes and peaked at 39.4 GB
+# in the ordinary passes, and its first "stubborn tiles" pass (pass 13) grew
+# past the machine's 47 GB and was killed with nothing saved
+# (runs/run11.rst, "Run 12's detailed route"). Antenna repair after detailed
+# routing re-runs the router once per repair, so it is left to the clean-up
+# stage that follows on the saved database with fewer threads.
+export DETAILED_ROUTE_END_ITERATION = 12
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Final database
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl

@@ -44,7 +44,15 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_spacing -
   -offset [expr {$first_x - $core_x0}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# The stacks from the rails to M5 take two cuts a level. With the full arrays
+# (11 cuts on V2, 8 on V3) their M3 pads were 0.39 um wide, eleven M3 tracks,
+# and every one of the 81 violations left after run 12's tenth detailed-route
+# pass was a signal wire on M3 against such a pad (runs/run13.rst). In the grid
+# trial on run 12's clock-tree database, with the same stand-in power for both,
+# two cuts left the worst drop at 13.2 mV on VDD and raised it from 15.6 to
+# 15.7 mV on VSS.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The deck wants 45 nm between V6 and between V7 cuts, and pdngen's default
