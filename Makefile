@@ -25,7 +25,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OR_SEED=7 \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final resume-cts resume-grt resume-route resume-final eco ci ci-function ci-flow check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts grt route final resume-cts resume-grt resume-route resume-route-cleanup resume-final eco ci ci-function ci-flow check-floorplan test-check-floorplan \
 	mode-timing picture grid-trial views own-checks model signoff signoff-early clean-flow
 
 # Flow stages; ORFS writes a database after each
@@ -44,8 +44,12 @@ cts:
 grt:
 	$(ORFS) grt
 
+# Detailed routing runs in two sessions: the flow's router up to pass 12,
+# whose database is kept as 5_2_route_pass12.odb, then the clean-up stage
+# from that copy with fewer threads (flow/route_cleanup.tcl)
 route:
-	$(ORFS) route
+	$(ORFS) grt
+	$(MAKE) --no-print-directory resume-route
 
 final:
 	$(ORFS) finish
@@ -61,7 +65,16 @@ resume-grt:
 	$(ORFS) do-5_1_grt
 
 resume-route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pass12.odb
+	$(MAKE) --no-print-directory resume-route-cleanup
+
+resume-route-cleanup:
+	test -f $(RESULTS)/5_2_route_pass12.odb
+	rm -f $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_cleanup.tcl RUN_LOG_NAME_STEM=5_2_route_cleanup
+	test -f $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 resume-final:
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

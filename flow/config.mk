@@ -86,9 +86,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt.tcl
 # past the machine's 47 GB and was killed with nothing saved
 # (runs/run11.rst, "Run 12's detailed route"). Antenna repair after detailed
 # routing re-runs the router once per repair, so it is left to the clean-up
-# stage that follows on the saved database with fewer threads.
+# stage that follows on the saved database with fewer threads
+# (flow/route_cleanup.tcl): four threads, up to pass 30, which takes in the
+# router's first full rip-ups after pass 12 (passes 17 and 25).
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export ROUTE_CLEANUP_THREADS = 4
+export ROUTE_CLEANUP_END_ITERATION = 30
 
 # Final database
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl

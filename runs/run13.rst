@@ -1,0 +1,64 @@
+=====================================================
+Run 13: the rail stacks narrowed, routing in two stages
+=====================================================
+
+Run 12's detailed route was killed for memory with 72 violations left, all on M3
+(``run11.rst``, "Run 12's detailed route"). This record places those violations against the
+grid, narrows the grid's via stacks for run 13, and splits detailed routing so that a database
+is saved before the router's memory-hungry passes.
+
+The violations are the rail stacks' M3 pads
+===========================================
+
+``scripts/drc_supply_shapes.py`` reads one of the router's progress reports and the database the
+router started from (run 12's ``5_1_grt.odb``), and finds for each violation between a signal
+and VDD or VSS the nearest shape of that supply net on the violation's layer. On the reports
+after pass 5 and pass 10:
+
+==========  ==========  ====================  ===========================================
+Pass        Violations  Against VDD or VSS    Nearest supply shape
+==========  ==========  ====================  ===========================================
+5           271         245                   245 touch the M3 pad of a ``VIA34_1_8_58_52``
+10          81          81                    81 touch the M3 pad of a ``VIA34_1_8_58_52``
+==========  ==========  ====================  ===========================================
+
+Every violation against a supply net touches (gap 0) the bottom pad of the V3 array in a stack
+from the M2 rails to the M5 straps. The grid of trial K has 18,927 such stacks; each puts two
+pads on M3, the V2 array's top pad (0.378 by 0.028 um, 11 cuts) and the V3 array's bottom pad
+(0.392 by 0.034 um, 8 cuts), across about eleven of M3's vertical tracks, at every rail under
+every M5 strap. The script stops on a report line that it cannot read (seen on a report with
+one malformed entry).
+
+Grid K2: two cuts a level
+=========================
+
+``flow/pdn.tcl`` now limits the stacks from the rails to M5 to two cuts a level
+(``add_pdn_connect -layers {M2 M5} -max_columns 2``). In run 13's floorplan the V2 array's top
+pad is 0.054 um wide and the V3 array's bottom pad 0.080 um, two to three of M3's tracks at its
+0.036 um pitch. The grid trial (``flow/grid_trial.tcl``) rebuilt run 12's ``4_cts.odb`` grid with each
+variant. No sign-off power report of the current design exists on this machine, so each
+instance drew a stand-in power (``scripts/stand_in_power.py``: 90 mW of standard cells by cell
+area, 8 mW for each SRAM), the same for all three; the drops compare the grids and are not the
+layout's own, which are higher than with run 9's power because the stand-in is larger:
+
+=============================  ==========  ==========  ===================================
+Rail stacks to M5              VDD worst   VSS worst   Stacks (VDD / VSS)
+=============================  ==========  ==========  ===================================
+K, full arrays (runs 11, 12)   13.2 mV     15.6 mV     9,453 / 9,474
+K3, three cuts a level         13.2 mV     15.6 mV     9,453 / 9,474
+K2, two cuts a level (run 13)  13.2 mV     15.7 mV     9,479 / 9,474
+=============================  ==========  ==========  ===================================
+
+In percent of 0.7 V: 1.88% and 2.23% for K, 1.89% and 2.24% for K2. The cuts of the rail stacks
+carry little of the drop; the current spreads through M5 to M9 above them.
+
+Routing in two stages
+=====================
+
+Detailed routing stops after pass 12 (``DETAILED_ROUTE_END_ITERATION = 12`` in
+``flow/config.mk``), below the first stubborn-tiles pass that killed run 12, and saves
+``5_2_route.odb``. ``make resume-route`` keeps it as ``5_2_route_pass12.odb`` and runs the
+clean-up stage (``make resume-route-cleanup``, ``flow/route_cleanup.tcl``) from that copy in a
+session of its own: four threads, up to pass 30, then antenna repair, which the router's own
+stage now skips (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``) since each round re-runs the router.
+The clean-up stage had not run when this record was written.
