@@ -64,8 +64,13 @@ resume-cts:
 resume-grt:
 	$(ORFS) do-5_1_grt
 
+# The router's passes take twelve threads: its memory is mostly the routed
+# design (35 GB between passes in run 12), about 0.5 GB more a thread while a
+# pass runs, and the stubborn-tiles passes that need more are the clean-up
+# stage's, on four.
+ROUTE_THREADS := 12
 resume-route:
-	$(ORFS) do-5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pass12.odb
 	$(MAKE) --no-print-directory resume-route-cleanup
 
