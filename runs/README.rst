@@ -38,6 +38,9 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 12     750c229      24      clock tree      95,678           -6.9       -16         +12.4   --        --    49.1% util
 12     750c229      24      global route    105,870          +0.5       0           +8.8    0         --    52.5% util
 12     750c229      24      detailed route  --               --         --          --      --        --    killed, memory, 72 DRC at pass 12
+12     750c229      24      detailed route  --               --         --          --      --        --    repeated, stopped in pass 3
+13     750c229      24      detailed place  92,498           -27.3      -403        -18.1   --        --    47.6% util
+13     750c229      24      global route    104,679          +0.09      0           +10.3   0         --    52.0% util
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -48,6 +51,9 @@ Records
   clock tree and the first placement of the current RTL.
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
+* ``run13.rst``: the last violations of run 12's route placed on the rail stacks' M3 pads, the
+  grid with two cuts a level in those stacks (K2), routing in two stages, and run 13 from the
+  floorplan with K2. Its rows are the stages' own reports.
 * ``run11.rst``: runs 11 and 12, the sparse M5 grid and layers picked by resistance, through global
   route in a third of run 10's time, and the SRAM clock pins behind the typical-corner clock
   slew, which run 12 mends with a clock buffer for each SRAM. The clock-tree rows are in the

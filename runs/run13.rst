@@ -62,3 +62,44 @@ clean-up stage (``make resume-route-cleanup``, ``flow/route_cleanup.tcl``) from 
 session of its own: four threads, up to pass 30, then antenna repair, which the router's own
 stage now skips (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``) since each round re-runs the router.
 The clean-up stage had not run when this record was written.
+
+Run 12's route repeated, then stopped
+=====================================
+
+Run 12's ``5_1_grt.odb`` went to detailed routing again with the two-stage settings, eight threads.
+Its first two passes repeated run 12's to the violation (61,101 and 19,026), so the router is
+repeatable at a fixed thread count. It was stopped in its third pass once run 13 had reached
+global route: every pass of run 12 would have routed against the wide pads.
+
+Run 13 through global route
+===========================
+
+Run 13 is run 11's synthesized netlist (``1_synth.odb``, RTL 750c229) from the floorplan on with
+grid K2, beside the repeated route, with the flow's settings otherwise unchanged. Figures are the
+stages' own reports:
+
+=====================================  ================  ================
+Stage and figure                       Run 11, 12 (K)    Run 13 (K2)
+=====================================  ================  ================
+Detailed placement, HPWL               891,364 um        855,856 um
+Detailed placement, setup WNS          +2.5 ps           -27.3 ps
+Detailed placement, instances          93,252 (47.8%)    92,498 (47.6%)
+Clock tree, instances                  95,678            94,874
+Global route, M3 resource              932,103           1,045,133
+Global route, extra iterations         20                12
+Global route, router's time            37 min            22 min
+Global route, wire before repair       1,317,134 um      1,254,766 um
+Global route, setup WNS / TNS          +0.48 ps / 0      +0.09 ps / 0
+Global route, hold WNS                 +8.8 ps           +10.3 ps
+Global route, instances                105,870 (52.5%)   104,679 (52.0%)
+Global route stage, wall time          71 min            55 min
+=====================================  ================  ================
+
+With M3 12% wider in the global router's count, placement came out with 4% less wire and global
+route with 5% less, and the global router cleared overflow in 12 extra iterations instead of 20.
+The placer sees the grid only through its routability estimate, which is the likely reason the
+placements differ at all; that was not traced further. Setup at detailed placement came out 30 ps
+worse than run 11's; after the repair that follows global route it is met (+0.09 ps) on the
+flow's constraints. The 44 ``PDN-0110`` warnings of the floorplan (no M4 to M5 via at the edges
+of the SRAMs' supply bars) are the same in both grids, and the grid check finds every shape of
+both nets connected.
