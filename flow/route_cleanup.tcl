@@ -22,7 +22,17 @@ set route_args [list \
   -drc_report_iter_step 5 \
   -verbose 1]
 
-log_cmd detailed_route {*}$route_args
+# The router's report after its last pass lists what is left. With nothing
+# left the clean-up route is skipped: on a clean database it would only
+# re-run the first pass over the whole die.
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+set file [open $report]
+set left [regexp -all {violation type:} [read $file]]
+close $file
+puts "Violations left by the route stage ($report): $left"
+if { $left > 0 } {
+  log_cmd detailed_route {*}$route_args
+}
 
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
