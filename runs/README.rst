@@ -41,6 +41,7 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 12     750c229      24      detailed route  --               --         --          --      --        --    repeated, stopped in pass 3
 13     750c229      24      detailed place  92,498           -27.3      -403        -18.1   --        --    47.6% util
 13     750c229      24      global route    104,679          +0.09      0           +10.3   0         --    52.0% util
+13     750c229      24      detailed route  104,679          -81.7      -11,164     +6.5    --        0     16,453 (52%)
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -68,7 +69,7 @@ Records
 
 ``placed.png`` is run 5's detailed placement, drawn by ``scripts/layout_picture.py`` from the
 database's DEF. ``run12_global_route.png`` is run 12's ``5_1_grt.odb``, drawn the same way from its
-DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 9's routed block, the flow's own ``final_routing`` picture
+DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 13's routed block, the flow's own ``final_routing`` picture
 from its final report, scaled to 900 pixels with ImageMagick's ``convert``.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run, written by

@@ -61,7 +61,8 @@ Detailed routing stops after pass 12 (``DETAILED_ROUTE_END_ITERATION = 12`` in
 clean-up stage (``make resume-route-cleanup``, ``flow/route_cleanup.tcl``) from that copy in a
 session of its own: four threads, up to pass 30, then antenna repair, which the router's own
 stage now skips (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``) since each round re-runs the router.
-The clean-up stage had not run when this record was written.
+Detailed routing now takes twelve threads (``ROUTE_THREADS`` in the Makefile), the other stages
+eight.
 
 Run 12's route repeated, then stopped
 =====================================
@@ -103,3 +104,62 @@ worse than run 11's; after the repair that follows global route it is met (+0.09
 flow's constraints. The 44 ``PDN-0110`` warnings of the floorplan (no M4 to M5 via at the edges
 of the SRAMs' supply bars) are the same in both grids, and the grid check finds every shape of
 both nets connected.
+
+Run 13's detailed route and final database
+==========================================
+
+``make resume-route`` then ``make resume-final`` on run 13's ``5_1_grt.odb``, alone on the
+machine, twelve threads:
+
+=========  ===============  =================  =======
+Pass       Kind             Violations after   Minutes
+=========  ===============  =================  =======
+0          optimization     47,183             32
+1          optimization     10,084             36
+2          optimization     8,252              26
+3          optimization     434                15
+4          optimization     30                 3
+5 to 7     guides tiles     11, 10, 10         1, 0.3, 0.3
+8          stubborn tiles   0                  6
+=========  ===============  =================  =======
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 8th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 2:06:21[h:]min:sec. CPU time: user 80911.28 sys 1451.54 (1086%). Peak memory: 40714076KB.
+
+The route ended clean after 9 passes in 2 h 06 min (run 12: 72 violations after 13 passes in
+5 h 13 min on eight threads; the thread counts differ, so only the passes compare directly).
+After pass 3 run 13 had 434 violations where run 12 had 2,005 and run 9 238. The stubborn-tiles
+pass that ran out of memory in run 12 took 6 minutes here on ten violations; the process peaked
+at 40.7 GB. With no violations left, the clean-up stage skipped its route (``Violations left by the
+route stage ... 0``), found no antenna violation and wrote ``5_2_route.odb``. Fill, the final
+report (12.5 min) and the GDS followed. The routed design has 1,062,298 um of wire and 1,294,238
+vias.
+
+The flow's final report, on its constraints with both corners and extracted parasitics:
+
+==========================  ==============================================================
+Setup WNS / TNS             -81.7 ps / -11,164 ps (slow corner)
+Hold WNS                    +6.5 ps
+Slew, capacitance, fanout   no violation
+Instances                   104,679 (52.0%), 13,604 um2 of standard cells
+Power (flow's estimate)     187 mW
+==========================  ==============================================================
+
+Setup was met at global route (+0.09 ps) and lost 82 ps in routing, as run 9 lost 14 ps from
+-49 ps. The worst path is the free-entry search, ``park_entries.entry_ready[109]`` to
+``park_entries.picked_index_q[0]``, 1,310 ps of arrival against 1,229 ps required, through
+fourteen nets (``6_finish.rpt``). The next is the reset from ``rst_n`` into
+``park_entries.parked_count[93]`` (-15.6 ps).
+
+The project's own checks on ``6_final.odb`` (``make own-checks``) all pass: the scan shift
+simulation through the 16 chains (3,220 shift cycles, no mismatch), the four-state reset
+simulation, the SLVT share (13.4% of 99,657 cells, limit 28%) and the floorplan check (chains of
+794 and 795 flops, within 1%).
+
+``runs/routed.png`` is now run 13's routed block, the flow's ``final_routing`` picture scaled to
+900 pixels.

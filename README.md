@@ -7,25 +7,24 @@ each fill with them, writes the result into the L1 array and answers the loads p
 also carries the texture unit's 576-bit bus through two pipeline stages. It is one flat block in
 ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) with nine SRAMs, full scan and memory BIST through a TAP.
 
-![Run 9, routed](runs/routed.png)
+![Run 13, routed](runs/routed.png)
 
 The design is **not signed off**. The RTL was frozen at commit c349ef3 (see the specification),
-and has had one change since, with its reason (750c229). Run 9 took it through routing to GDS. In
-the full sign-off run on that layout, setup misses by 63 ps at SS, some routed nets break the
-320 ps slew limit, and the static IR drop is about twice its limit. The tool's timing audit ran
-out of time in four checks (clocks, sdc, constrained, exceptions). That run gives SIGNOFF FAIL,
-and every miss is in signoff/pending (runs/first_pass.rst). Run 10 carried the fixes (the
-parked-load count, a reworked power grid, scan port buffers, slew margins), but the incremental
-route after repair at global route left -154 ps of setup (runs/run10.rst). Run 11 started again
-from synthesis with a sparser, wider M5 and the global router picking layers by resistance. Its
-global route met setup (+0.5 ps) and hold (+9.3 ps) on the flow's constraints, in 81 minutes
-against run 10's 3 h 26 min (runs/run11.rst). Its tree also showed why the clock slew missed at
-the typical corner: the SRAM clock pins loaded register leaves far from the pins. Run 12 gives
-each SRAM a clock buffer of its own, from run 11's placement, and has reached global route with
-setup and hold met. Its detailed route ran alone for 5 h 13 min, came down to 72 violations, all on
-M3 (at pass 10 every one lay between a signal wire and the supply), and was then killed for lack of memory in the router's
-first stubborn-tiles pass, without a database (runs/run11.rst). The route, the ECO and the full
-sign-off run on the new layout are still to come.
+and has had one change since, with its reason (750c229). Run 9 took the frozen RTL through routing
+to GDS. Its full sign-off run gives SIGNOFF FAIL: setup misses by 63 ps at SS, some routed nets
+break the 320 ps slew limit, the static IR drop is about twice its limit, and the tool's timing
+audit ran out of time in four checks (clocks, sdc, constrained, exceptions); every miss is in
+signoff/pending (runs/first_pass.rst). Runs 10 to 12 carried the fixes: the parked-load count, a
+power grid reworked for the drop, scan port buffers, slew margins, layers picked by resistance in
+global routing and a clock buffer for each SRAM (runs/run10.rst, runs/run11.rst). Run 12's
+detailed route ran out of memory with 72 violations left, every one against the M3 pad of a via
+stack from the rails to M5. Run 13 narrows those stacks to two cuts a level and routes in two
+stages, so that a database is saved before the router's memory-hungry passes. It met setup
+(+0.09 ps) and hold (+10.3 ps) at global route, and its detailed route ended with no violation in
+2 h 06 min (runs/run13.rst). On its final database the flow's own report reads -81.7 ps of setup
+at SS (the free-entry search) and +6.5 ps of hold. Sign-off's LVS and power checks pass on it, and
+the static drop, 2.27% on VDD and 2.26% on VSS, is within the 2.4% limit. The ECO and the full
+sign-off run on run 13's layout are still to come.
 
 ## Targets and results
 
@@ -35,7 +34,7 @@ sign-off run on the new layout are still to come.
 | Fill sectors per kcycle, sustained | at least 1000 | 1000 | bench run `test=workload`, commit 78e928c |
 | Fill arrival to L1 write | at most 5 cycles | 3 cycles (RTL) | bench figure `fill_latency_max`; the bench fails above 5 |
 | Memory BIST, idle block | under 5,000 cycles | 1,800 cycles (RTL) | bench run `test=bist`; the bench fails on any other count |
-| Cells | about 50,000, ceiling 100,000 | 83,261 after synthesis, 106,003 instances routed | run 9 |
+| Cells | about 50,000, ceiling 100,000 | 82,822 after synthesis, 104,679 instances routed | runs 11 and 13 |
 | MSHRs | 24 to 32 | 24 | runs/trial_synthesis.rst |
 | Setup at SS, func, capture, bist, tap | WNS at least 0 | -63.3 ps (parked-load counters) | full sign-off run, run 9 routed |
 | Setup at SS, shift, and at FF | WNS at least 0 | met | full sign-off run, run 9 routed |
@@ -45,11 +44,11 @@ sign-off run on the new layout are still to come.
 | Coverage of lines and branches | 90% | 99.76% and 99.75% | `signoff run --only coverage`, commit db91950; passes in the full run and on 750c229 |
 | Gate-level bench runs | every run passes on the final netlist | 16 of 16 (fill latency and BIST count asserted) | full sign-off run, run 9 routed |
 | Utilization | 46% at the floorplan | 46.0% at the floorplan, 52% routed | run 9 |
-| SLVT share | at most 28% of cells | 17.7% | `make own-checks` on run 9's `6_final.odb` |
-| Scan chains | 16, lengths within 1% | 16 of 794 or 795 flops, 0.13% apart; shift simulation of every chain passes | `make own-checks`, run 9 routed |
-| Four-state reset | no control output unknown after reset | passes | `make own-checks`, run 9 routed |
+| SLVT share | at most 28% of cells | 13.4% | `make own-checks` on run 13's `6_final.odb` |
+| Scan chains | 16, lengths within 1% | 16 of 794 or 795 flops, 0.13% apart; shift simulation of every chain passes | `make own-checks`, run 13 routed |
+| Four-state reset | no control output unknown after reset | passes | `make own-checks`, run 13 routed |
 | Routing | M2 to M7, no DRC | 0 violations, DRC and LVS pass | run 9, full sign-off run |
-| Static IR drop | 2.4% at workload power | 4.45% VDD, 5.02% VSS; run 10's grid reads 1.7% on both rails in the flow's analysis of run 9's layout | full sign-off run, run 9 routed; `make grid-trial` (runs/power_grid.rst) |
+| Static IR drop | 2.4% at workload power | 2.27% VDD, 2.26% VSS at 121 mW (run 9: 4.45% and 5.02%) | `signoff run --only power,ir`, run 13 routed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | all written by `make views` from run 9's final database (l2_req_valid clock-to-output 643 ps slow, 381 ps fast) | run 9 |
 | Sign-off in five modes at SS and FF | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and ir fail, clocks, sdc, constrained and exceptions timed out; 21 checks pass | full sign-off run, run 9 routed |
 
@@ -77,22 +76,21 @@ Open, each in signoff/pending with its figure from run 9's full sign-off run:
 * Slew above 320 ps on 143 to 236 routed pins a corner, mostly inside the staging collars. Run 10
   repairs to a margin of 25%, and `make eco` sizes up the drivers of the nets that miss on the
   routed wires (`flow/eco_electrical.tcl`; `repair_design` stops there with RSZ-0074).
-* Static IR drop of 4.45% (VDD) and 5.02% (VSS) against 2.4% (design review B1). Run 10's grid,
-  with 2 um M8/M9 straps at 6.25 um and denser M5 and M7, reads 1.7% in trials on run 9's layout.
-  It cost routing: run 10's global route needed 28 extra iterations to clear the SRAM channels.
-  Runs 11 and 12 have a sparser, wider M5 with full via arrays, which routes in 18 to 20 and reads
-  1.9% in the same trial.
+* Static IR drop: 4.45% (VDD) and 5.02% (VSS) against 2.4% in run 9 (design review B1). The grid
+  was reworked (runs/power_grid.rst), and on run 13's routed layout sign-off reads 2.27% and 2.26%
+  (`signoff run --only power,ir`), within the limit by 0.13%, so its pending rows are removed.
+  The margin is thin: the SRAMs' power is only what their Liberty and `power.macro_mw` give.
 * The scan ports had no port buffers. The scan script adds them in run 10.
 * The timing audit behind clocks, sdc, constrained and exceptions needs about four hours a mode at
   this size; patience is now 6.
 * Clock slew at the typical corner, 96.1 ps against 60 ps on nine register clock pins of one leaf.
   The SRAM clock pins hung on that leaf. Each SRAM now has its own clock buffer (run 12), which
   leaves 29.4 ps on run 12's tree before routing.
-* Hold cells are a tenth of the instances (9,576 after run 12's tree, 681 of them at SRAM inputs).
-  Most sit on scan paths between neighbouring flops (design review P1, `scripts/hold_cells.py`),
-  and detailed routing takes over five hours.
-* Not a sign-off item yet: detailed routing of runs 11 and 12 has not finished. Run 12's was
-  killed for memory at 49 GB with 72 violations left, all on M3.
+* Hold cells are a tenth of the instances (9,304 HB4 delay cells in run 13's final database, 9,576
+  after run 12's tree, 681 of them at SRAM inputs). Most sit on scan paths between neighbouring
+  flops (design review P1, `scripts/hold_cells.py`).
+* Setup on run 13's routed layout: -81.7 ps in the flow's final report (free-entry search into
+  `park_entries.picked_index_q`), met at global route; the ECO has not run on it.
 * The BIST march monitor (`tb/bist_march_monitor.sv`) is bound into the two SRAM models, since
   the bench may not reach into the design, and finds each run's window from the ports (the
   stretch of the LSU hold in which `l2_fill_ready` stays low). It does not check idle cycles
