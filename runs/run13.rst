@@ -163,3 +163,29 @@ simulation, the SLVT share (13.4% of 99,657 cells, limit 28%) and the floorplan 
 
 ``runs/routed.png`` is now run 13's routed block, the flow's ``final_routing`` picture scaled to
 900 pixels.
+
+Sign-off checks on run 13's final database
+==========================================
+
+Three groups of the sign-off command ran on ``6_final.odb`` and ``6_final.gds`` side by side, each
+with its own output folder (``signoff run signoff/sebastopol_mshr.toml --only GROUPS --out ...``).
+The full run, with the timing audit, has not run on this layout.
+
+==================  =========  ===================================================================
+Checks              Time       Result
+==================  =========  ===================================================================
+power, ir           8, 13 min  power passes (121.0 mW at the workload, 72.9 mW of it the SRAMs);
+                               drop 2.27% on VDD (15.9 mV at ``sram_clock_buffer_4``) and 2.26% on
+                               VSS (15.8 mV), within 2.4%. The check failed only on its two
+                               pending rows, which nothing failed under any more; they are removed.
+lvs                 5 min      passes, 7 of 7 (the kit has no LVS deck: the GDS's metal and vias are
+                               traced to the cells' pins)
+slack, electrical   15 min     hold met in every mode at every corner (+7.7 ps worst); setup at SS
+                               -81.7 ps in func, capture, bist and tap (628 to 662 of about 26,500
+                               endpoints, -10.9 ns in all), met in shift; slew, capacitance and
+                               port buffers pass, and the two electrical pending rows are removed
+==================  =========  ===================================================================
+
+The drop is inside its limit by 0.13%, and the SRAMs' share rests on their Liberty and the 3.5 mW
+that the specification gives each, so it is an estimate with little margin. The worst setup path
+is the one in the flow's report, and sign-off's figure equals it to the picosecond.

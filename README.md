@@ -36,10 +36,10 @@ sign-off run on run 13's layout are still to come.
 | Memory BIST, idle block | under 5,000 cycles | 1,800 cycles (RTL) | bench run `test=bist`; the bench fails on any other count |
 | Cells | about 50,000, ceiling 100,000 | 82,822 after synthesis, 104,679 instances routed | runs 11 and 13 |
 | MSHRs | 24 to 32 | 24 | runs/trial_synthesis.rst |
-| Setup at SS, func, capture, bist, tap | WNS at least 0 | -63.3 ps (parked-load counters) | full sign-off run, run 9 routed |
-| Setup at SS, shift, and at FF | WNS at least 0 | met | full sign-off run, run 9 routed |
-| Hold at SS and FF, every mode | at least 0 | +22.2 ps SS, +1.0 ps FF | full sign-off run, run 9 routed |
-| Slew | at most 320 ps | 387 ps worst, 143 to 236 pins a corner | full sign-off run, run 9 routed |
+| Setup at SS, func, capture, bist, tap | WNS at least 0 | -81.7 ps (free-entry search), 628 to 662 endpoints | `signoff run --only slack,electrical`, run 13 routed (run 9: -63.3 ps) |
+| Setup at SS, shift, and at FF | WNS at least 0 | met | `signoff run --only slack,electrical`, run 13 routed |
+| Hold at SS and FF, every mode | at least 0 | +7.7 ps worst | `signoff run --only slack,electrical`, run 13 routed |
+| Slew | at most 320 ps | met on every pin; every port buffered | `signoff run --only slack,electrical`, run 13 routed (run 9: 387 ps) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only bench,coverage,mutants`, commit 166d074 (29 of 30 in run 9's full sign-off run) |
 | Coverage of lines and branches | 90% | 99.76% and 99.75% | `signoff run --only coverage`, commit db91950; passes in the full run and on 750c229 |
 | Gate-level bench runs | every run passes on the final netlist | 16 of 16 (fill latency and BIST count asserted) | full sign-off run, run 9 routed |
@@ -65,22 +65,21 @@ pin and scan scripts, the clock-tree structure (each SRAM on a clock buffer of i
 register leaves, clock gates balanced to the free registers), routing to GDS with DRC and LVS
 clean (run 9), and the project's own checks on the routed netlist.
 
-Open, each in signoff/pending with its figure from run 9's full sign-off run:
+Open, each in signoff/pending with its figure, from run 9's full sign-off run or from the sign-off checks run on run 13's layout:
 
-* Setup at SS, -63.3 ps in func, capture, bist and tap. The worst path was the parked-load count
-  update, ten gate levels behind `park_entries.picked_index_q`. The count now drops a cycle after
-  the read (750c229), and run 10's placement no longer shows the path. Next in run 9's list is
-  the parked-load SRAM read into the writeback registers (-58.5 ps), launched by SRAMs clocked
-  about 50 ps after those registers. Capture added the scan reset bypass (-57.4 ps), whose
-  bound had lost the insertion delay. In capture it now counts the capture clock's arrival.
-* Slew above 320 ps on 143 to 236 routed pins a corner, mostly inside the staging collars. Run 10
-  repairs to a margin of 25%, and `make eco` sizes up the drivers of the nets that miss on the
-  routed wires (`flow/eco_electrical.tcl`; `repair_design` stops there with RSZ-0074).
+* Setup at SS: -81.7 ps in func, capture, bist and tap on run 13's routed layout (628 to 662
+  endpoints), on the free-entry search from `park_entries.entry_ready` to
+  `park_entries.picked_index_q`. Run 13 met setup at global route and lost it in routing; the ECO
+  has not run on it. Run 9 read -63.3 ps on the parked-load count update, which now drops a cycle
+  after the read (750c229).
+* Slew above 320 ps on 143 to 236 routed pins a corner in run 9. Run 10 on repairs to a margin of
+  25%, and on run 13's routed layout sign-off's electrical check finds no slew, capacitance or
+  port-buffer miss, so those pending rows are removed.
 * Static IR drop: 4.45% (VDD) and 5.02% (VSS) against 2.4% in run 9 (design review B1). The grid
   was reworked (runs/power_grid.rst), and on run 13's routed layout sign-off reads 2.27% and 2.26%
   (`signoff run --only power,ir`), within the limit by 0.13%, so its pending rows are removed.
   The margin is thin: the SRAMs' power is only what their Liberty and `power.macro_mw` give.
-* The scan ports had no port buffers. The scan script adds them in run 10.
+* The scan ports had no port buffers in run 9. The scan script adds them since run 10.
 * The timing audit behind clocks, sdc, constrained and exceptions needs about four hours a mode at
   this size; patience is now 6.
 * Clock slew at the typical corner, 96.1 ps against 60 ps on nine register clock pins of one leaf.
@@ -89,8 +88,6 @@ Open, each in signoff/pending with its figure from run 9's full sign-off run:
 * Hold cells are a tenth of the instances (9,304 HB4 delay cells in run 13's final database, 9,576
   after run 12's tree, 681 of them at SRAM inputs). Most sit on scan paths between neighbouring
   flops (design review P1, `scripts/hold_cells.py`).
-* Setup on run 13's routed layout: -81.7 ps in the flow's final report (free-entry search into
-  `park_entries.picked_index_q`), met at global route; the ECO has not run on it.
 * The BIST march monitor (`tb/bist_march_monitor.sv`) is bound into the two SRAM models, since
   the bench may not reach into the design, and finds each run's window from the ports (the
   stretch of the LSU hold in which `l2_fill_ready` stays low). It does not check idle cycles
