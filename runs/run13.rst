@@ -178,8 +178,10 @@ power, ir           8, 13 min  power passes (121.0 mW at the workload, 72.9 mW o
                                drop 2.27% on VDD (15.9 mV at ``sram_clock_buffer_4``) and 2.26% on
                                VSS (15.8 mV), within 2.4%. The check failed only on its two
                                pending rows, which nothing failed under any more; they are removed.
-lvs                 5 min      passes, 7 of 7 (the kit has no LVS deck: the GDS's metal and vias are
-                               traced to the cells' pins)
+drc, lvs            22, 5 min  DRC passes, 3 of 3, with the deck on 69 of the die's 345 windows
+                               (124,288 markers in 17 rules that stock blocks break too are not
+                               judged); LVS passes, 7 of 7 (the kit has no LVS deck: the GDS's metal
+                               and vias are traced to the cells' pins)
 slack, electrical   15 min     hold met in every mode at every corner (+7.7 ps worst); setup at SS
                                -81.7 ps in func, capture, bist and tap (628 to 662 of about 26,500
                                endpoints, -10.9 ns in all), met in shift; slew, capacitance and

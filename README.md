@@ -22,8 +22,8 @@ stack from the rails to M5. Run 13 narrows those stacks to two cuts a level and 
 stages, so that a database is saved before the router's memory-hungry passes. It met setup
 (+0.09 ps) and hold (+10.3 ps) at global route, and its detailed route ended with no violation in
 2 h 06 min (runs/run13.rst). On its final database the flow's own report reads -81.7 ps of setup
-at SS (the free-entry search) and +6.5 ps of hold. Sign-off's LVS and power checks pass on it, and
-the static drop, 2.27% on VDD and 2.26% on VSS, is within the 2.4% limit. The ECO and the full
+at SS (the free-entry search) and +6.5 ps of hold. Sign-off's DRC, LVS, power, electrical and hold checks pass
+on it, and the static drop, 2.27% on VDD and 2.26% on VSS, is within the 2.4% limit. The ECO and the full
 sign-off run on run 13's layout are still to come.
 
 ## Targets and results
@@ -47,10 +47,10 @@ sign-off run on run 13's layout are still to come.
 | SLVT share | at most 28% of cells | 13.4% | `make own-checks` on run 13's `6_final.odb` |
 | Scan chains | 16, lengths within 1% | 16 of 794 or 795 flops, 0.13% apart; shift simulation of every chain passes | `make own-checks`, run 13 routed |
 | Four-state reset | no control output unknown after reset | passes | `make own-checks`, run 13 routed |
-| Routing | M2 to M7, no DRC | 0 violations, DRC and LVS pass | run 9, full sign-off run |
+| Routing | M2 to M7, no DRC | 0 router violations; DRC (the deck on 69 of 345 windows) and LVS pass | `signoff run --only drc,lvs`, run 13 routed |
 | Static IR drop | 2.4% at workload power | 2.27% VDD, 2.26% VSS at 121 mW (run 9: 4.45% and 5.02%) | `signoff run --only power,ir`, run 13 routed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | all written by `make views` from run 9's final database (l2_req_valid clock-to-output 643 ps slow, 381 ps fast) | run 9 |
-| Sign-off in five modes at SS and FF | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and ir fail, clocks, sdc, constrained and exceptions timed out; 21 checks pass | full sign-off run, run 9 routed |
+| Sign-off in five modes at SS and FF | SIGNOFF PASS | run 9: SIGNOFF FAIL (slack, electrical and ir fail, clocks, sdc, constrained and exceptions timed out; 21 checks pass); run 13: power, ir, drc, lvs, electrical and hold pass, setup open; the full run has not run | full run on run 9; groups on run 13 (runs/run13.rst) |
 
 The gate-level bench runs carry the fill-latency and BIST figures to the routed netlist: the bench
 fails a fill written later than 5 cycles after it arrives, and a BIST run of other than 1,800
