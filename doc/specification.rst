@@ -525,18 +525,25 @@ grid is built up from the rows:
 Layer     Straps                                                       Pitch
 ========= ============================================================ ============
 M1, M2    Row rails, 18 nm                                             0.54 um
-M5        VDD and VSS pairs, 0.216 um, also meeting the SRAMs' M4 bars 2.7 um
+M5        VDD and VSS pairs, 0.408 um, also meeting the SRAMs' M4 bars 5.4 um
 M6        VDD and VSS pairs, 0.288 um                                  5.4 um
 M7        VDD and VSS pairs, 0.544 um                                  5.4 um
 M8, M9    VDD and VSS pairs, 2 um, eight pairs to the bump pitch       6.25 um
 ========= ============================================================ ============
 
-The straps take about 16% of the metal on M5, 11% on M6 and 20% on M7. M5
+The rails reach M5 through via stacks of two cuts a level, so that their
+pads on M3 cover two or three of its tracks rather than eleven; the full
+arrays left the detailed router's last violations against those pads
+(runs/run13.rst).
+
+The straps take about 15% of the metal on M5, 11% on M6 and 20% on M7. M5
 and M7 carry little signal wiring in this block (24% and 3.5% of their
 capacity in run 9's global route, against 45% on M6), so they take the extra
 metal. The SRAMs draw about 8 mW each and take it on their M4 bars from the
-M5 straps that cross them, which is why M5 is dense over the whole core: the
-staging SRAMs are only 8.4 um wide.
+M5 straps that cross them, which is why M5 is wide over the whole core: the
+staging SRAMs are only 8.4 um wide. An M5 pitch of 2.7 um (0.216 um straps)
+crowded the SRAM channels with via stacks for the global router, and 0.408 um
+straps at 5.4 um give the same metal with half the stacks (runs/run10.rst).
 
 The bumps are taken as a 50 um array over the block with VDD and VSS
 alternating in a checkerboard, so each rail's nearest bump is about 71 um

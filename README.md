@@ -63,7 +63,7 @@ Closed: the specification and interface (doc/), the design review table, the two
 mutants and coverage above their bars), the constraints of the five modes, the floorplan, grid,
 pin and scan scripts, the clock-tree structure (each SRAM on a clock buffer of its own beside the
 register leaves, clock gates balanced to the free registers), routing to GDS with DRC and LVS
-clean (run 9), and the project's own checks on the routed netlist.
+clean (runs 9 and 13), and the project's own checks on the routed netlist.
 
 Open, each in signoff/pending with its figure, from run 9's full sign-off run or from the sign-off checks run on run 13's layout:
 
