@@ -543,7 +543,7 @@ metal. The SRAMs draw about 8 mW each and take it on their M4 bars from the
 M5 straps that cross them, which is why M5 is wide over the whole core: the
 staging SRAMs are only 8.4 um wide. An M5 pitch of 2.7 um (0.216 um straps)
 crowded the SRAM channels with via stacks for the global router, and 0.408 um
-straps at 5.4 um give the same metal with half the stacks (runs/run10.rst).
+straps at 5.4 um give about the same metal with half the stacks (runs/run10.rst).
 
 The bumps are taken as a 50 um array over the block with VDD and VSS
 alternating in a checkerboard, so each rail's nearest bump is about 71 um

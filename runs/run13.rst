@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run 13: the rail stacks narrowed, routing in two stages
-=====================================================
+=======================================================
 
 Run 12's detailed route was killed for memory with 72 violations left, all on M3
 (``run11.rst``, "Run 12's detailed route"). This record places those violations against the
