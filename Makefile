@@ -85,13 +85,14 @@ resume-final:
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ECO on the routed database, finished as the flow variant "eco": repair at
-# both corners on extracted parasitics, incremental route, then the flow's
-# own final report and GDS from it
+# both corners on extracted parasitics, incremental route (on the router's
+# twelve threads: it holds the whole routed design, as in resume-route), then
+# the flow's own final report and GDS from it
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 eco:
 	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_before_eco.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 

@@ -29,7 +29,15 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# Congestion is allowed in the incremental global route. The routed database
+# has every net's wires, so the incremental router sees a full grid, and on
+# run 13 it stopped with GRT-0116 after 1,511 nets had been touched, where the
+# flow's own global route had ended without overflow. Its guides only steer
+# the detailed router, which routes the touched nets and whose violations are
+# counted below; sign-off's drc judges the result.
+# Each call sets the router's options anew, so both carry the flow's
+# resistance-aware layer choice (ENABLE_RESISTANCE_AWARE in flow/config.mk).
+global_route -start_incremental -allow_congestion -resistance_aware
 
 # Repair reads the extracted parasitics of the routed nets. The resizer would
 # otherwise take the global router's trees, which a routed database loaded
@@ -139,7 +147,7 @@ dict for {name net} $touched {
 }
 utl::info FLW 741 "ECO: $swapped cells swapped in place, [dict size $touched] nets touched, $rewired wires removed."
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
   -or_seed $::env(OR_SEED) -verbose 1

@@ -191,3 +191,62 @@ slack, electrical   15 min     hold met in every mode at every corner (+7.7 ps w
 The drop is inside its limit by 0.13%, and the SRAMs' share rests on their Liberty and the 3.5 mW
 that the specification gives each, so it is an estimate with little margin. The worst setup path
 is the one in the flow's report, and sign-off's figure equals it to the picosecond.
+
+The full sign-off run on run 13
+===============================
+
+``signoff run signoff/sebastopol_mshr.toml --record -j 12`` then ran on run 13's final database,
+alone on the machine. The timing audit of each mode took about 65 minutes, and the run went on to
+its record: ``runs/signoff.csv`` is the one it wrote (setup -81.7 ps, hold +7.7 ps, 121.0 mW,
+1,062,300 um of wire, 143,151 timed endpoints of which 10,933 under 29 exceptions). Its report and
+log were lost with the machine before the timing audit's groups had been read, so this record
+has only what was read while it ran:
+
+=============================================  ============================================
+Groups                                         Result, as read during the run
+=============================================  ============================================
+lock, placement, size, structure, grid         pass (structure lists the 2 lockup latches
+                                               and 24 unread inputs)
+design, bench, coverage, equiv, gatesim        pass: 14, 13, 3, 6 and 16 checks
+macros, lvs, crossings, parasitics             pass: 11, 7, 19 checks and parasitics
+electrical, corners, mutants, power, drc       pass: 31, 20, 2, 5 and 3 checks (drc on 69 of
+                                               345 windows)
+rtl, ir, routing                               pass: 7, 2 and 6 checks
+slack                                          open, 101 of 105: setup -81.7 ps in func,
+                                               capture, bist and tap, as in the pending rows
+rebuilt, frozen, antenna                       not applicable
+clocks, sdc, constrained, exceptions           not read
+goals, levels, faults, the run's verdict       not read
+=============================================  ============================================
+
+With setup open the verdict was not SIGNOFF PASS. The pending rows for ``clocks`` and
+``exceptions`` still carry run 9's figures, since their run 13 results were not read; they are
+to be taken from the next full run.
+
+The ECO on run 13
+=================
+
+A trial of the ECO's repair alone, in a scratch session that was not kept, read run 13's
+``5_route.odb`` with the final report's SPEF and ran the repairs of ``flow/eco.tcl`` without
+routing. Setup went from -81.68 ps to +5.02 ps (TNS 0) with 443 instances resized, 75 of them
+up and 368 to a faster threshold voltage, and hold from +6.47 ps to +14.02 ps with 4 hold
+buffers. The worst path left ends at ``writeback.g_group[2].group_data[91]`` (+5.0 ps), from the
+read data of ``g_parked[2].record_ram``. A first trial without ``global_route -start_incremental``
+crashed in the global router's database callbacks (SIGSEGV in ``GRouteDbCbk::instItermsDirty``).
+
+``make eco`` then repaired the same way, legalized 723 cells with the 99,600 unchanged ones
+locked, and stopped in the incremental global route:
+
+.. code-block:: text
+
+   [INFO FLW-0741] ECO: 329 cells swapped in place, 1511 nets touched, 0 wires removed.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The flow's own global route of run 13 ended without overflow after 12 extra iterations. In the
+ECO the incremental router routes the touched nets against a grid that holds every other net's
+routed wires, and no congestion report was written. None of the touched nets had a wire left to
+remove: the incremental router's callbacks had already dropped them as the repair and the
+legalization changed their pins. ``flow/eco.tcl`` now allows congestion in both incremental
+calls (and gives them the flow's resistance-aware layer choice, which each call sets anew); the
+detailed router routes the touched nets, its violations are counted at its end, and sign-off's
+drc judges the result.
