@@ -117,9 +117,11 @@ Open, each in signoff/pending with its figure, from run 9's full sign-off run or
 | `make views` | the hand-off views: GDS, LEF, netlist, SPEF, an SDC per mode and Liberty per corner, each corner in a session of its own |
 | `make own-checks DATABASE=...` | the project's own checks: scan shift through every chain, four-state reset, SLVT share, floorplan |
 
-The test command is `make ci`; `.ci/run` installs pytest and calls it. From a fresh clone it took
-27 minutes on this machine (the bench with its mutants on four cores beside synthesis and global
-placement on eight, then the early sign-off), against an aim of 20.
+The test command is `make ci`; `.ci/run` installs pytest and calls it. From a fresh clone, with an
+empty HOME and only PATH set, `.ci/run` passed in 1,023 s (17 minutes) at commit 8a18346, beside the
+flow's global route of run 13's repeat: the bench, its mutants and the lock took 4 minutes on four
+cores beside synthesis and global placement on eight, then the early sign-off 2.5 minutes. The aim
+is 20 minutes. An earlier machine took 27 to 29 minutes for the same steps.
 
 ## Tools
 
