@@ -250,3 +250,32 @@ legalization changed their pins. ``flow/eco.tcl`` now allows congestion in both 
 calls (and gives them the flow's resistance-aware layer choice, which each call sets anew); the
 detailed router routes the touched nets, its violations are counted at its end, and sign-off's
 drc judges the result.
+
+Run 13 repeated on a new machine
+================================
+
+The build folder did not survive the move to a new machine, so run 13 was built again from the
+committed files (``make route`` then ``make resume-final``, at commit 8a18346, whose changes since
+run 13 touch only the ECO). Synthesis ran again rather than reusing run 11's netlist. Each stage
+gave run 13's figures: detailed placement -27.34 ps and -402.89 ps of TNS on 92,498 instances,
+94,874 after the tree, global route 1,254,766 um with 12 extra iterations and +0.09 ps and
++10.3 ps, the detailed router's counts after each pass (47,183, 10,084, and so on to 0 in pass 8),
+and in the final report -81.68 ps and -11,164.18 ps of setup and +6.47 ps of hold. The flow is
+repeatable from the committed files at these thread counts.
+
+This machine is faster. The stages' own times, eight threads and twelve for detailed routing:
+
+=================================  ==========  ===========
+Stage                              Wall time   Peak memory
+=================================  ==========  ===========
+Synthesis (Yosys)                  2 min       0.6 GB
+Floorplan with grid                2.5 min     1.9 GB
+Global placement                   6.6 min     2.0 GB
+Repair and detailed placement      4.9 min     1.6 GB
+Clock tree                         13.9 min    2.6 GB
+Global route with repair           22.3 min    4.4 GB
+Detailed route                     62 min      41.0 GB
+Fill, final report, GDS            8 min       4.6 GB
+=================================  ==========  ===========
+
+From synthesis to GDS took 2 h 05 min (14:07 to 16:12).
