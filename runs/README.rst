@@ -7,8 +7,8 @@ on the flow's constraints unless the row says a mode, with placement parasitics.
 setup, in ps. Hold is the worst hold slack in ps. Overflow is from a global route of the
 database, and DRC is the detailed router's count at its end. Area is the placed standard-cell and
 macro area. The detailed-route row is the flow's final report, on its constraints with both corners
-and extracted parasitics. The sign-off row is the func mode at SS from the full sign-off run, whose
-hold at FF is +1.0 ps.
+and extracted parasitics. The sign-off rows are the func mode at SS from the full sign-off runs; hold
+at FF was +1.0 ps in run 9 and +7.7 ps in run 13.
 
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS         Hold    Overflow  DRC   Area (um2)
@@ -42,6 +42,7 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 13     750c229      24      detailed place  92,498           -27.3      -403        -18.1   --        --    47.6% util
 13     750c229      24      global route    104,679          +0.09      0           +10.3   0         --    52.0% util
 13     750c229      24      detailed route  104,679          -81.7      -11,164     +6.5    --        0     16,453 (52%)
+13     750c229      24      sign-off, func  --               -81.7      -10,930     +27.0   --        --    --
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -53,8 +54,9 @@ Records
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
 * ``run13.rst``: the last violations of run 12's route placed on the rail stacks' M3 pads, the
-  grid with two cuts a level in those stacks (K2), routing in two stages, and run 13 from the
-  floorplan with K2. Its rows are the stages' own reports.
+  grid with two cuts a level in those stacks (K2), routing in two stages, run 13 from the
+  floorplan with K2, run 13 built again on a new machine with the same figures, its full
+  sign-off run, and the ECO. Its rows are the stages' own reports and the full sign-off run.
 * ``run11.rst``: runs 11 and 12, the sparse M5 grid and layers picked by resistance, through global
   route in a third of run 10's time, and the SRAM clock pins behind the typical-corner clock
   slew, which run 12 mends with a clock buffer for each SRAM. The clock-tree rows are in the
@@ -73,5 +75,5 @@ DEF (``write_def``), without a congestion overlay since its global route had no 
 from its final report, scaled to 900 pixels with ImageMagick's ``convert``.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run, written by
-``signoff run signoff/sebastopol_mshr.toml --record`` (run 9); later runs' ``record`` check
-compares with it.
+``signoff run signoff/sebastopol_mshr.toml --record`` (run 13 built again); later runs' ``record``
+check compares with it.

@@ -192,8 +192,8 @@ The drop is inside its limit by 0.13%, and the SRAMs' share rests on their Liber
 that the specification gives each, so it is an estimate with little margin. The worst setup path
 is the one in the flow's report, and sign-off's figure equals it to the picosecond.
 
-The full sign-off run on run 13
-===============================
+The first full sign-off run on run 13, unread
+=============================================
 
 ``signoff run signoff/sebastopol_mshr.toml --record -j 12`` then ran on run 13's final database,
 alone on the machine. The timing audit of each mode took about 65 minutes, and the run went on to
@@ -220,8 +220,8 @@ goals, levels, faults, the run's verdict       not read
 =============================================  ============================================
 
 With setup open the verdict was not SIGNOFF PASS. The pending rows for ``clocks`` and
-``exceptions`` still carry run 9's figures, since their run 13 results were not read; they are
-to be taken from the next full run.
+``exceptions`` kept run 9's figures, since their run 13 results were not read. The full run was
+repeated on run 13 built again (below).
 
 The ECO on run 13
 =================
@@ -279,3 +279,41 @@ Fill, final report, GDS            8 min       4.6 GB
 =================================  ==========  ===========
 
 From synthesis to GDS took 2 h 05 min (14:07 to 16:12).
+
+The full sign-off run on run 13, built again
+============================================
+
+``signoff run signoff/sebastopol_mshr.toml --record -j 10 --out build/signoff/full13r`` on the
+rebuilt final database, with the ECO's sessions beside it (two of their detailed routes were
+killed for memory, below), took
+82 minutes (16:12 to 17:34); each mode's timing audit took about 32 minutes, four at a time. Its
+last lines:
+
+.. code-block:: text
+
+   OPEN  slack        101 of 105 items passed, 838 s
+   FAIL  exceptions   3 of 4 items passed, 4887 s
+           fail pending/*: nothing fails under the pending row sebastopol_mshr:exceptions: remove the row
+   FAIL  clocks       55 of 56 items passed, 4888 s
+           fail pending/*: nothing fails under the pending row sebastopol_mshr:clocks: remove the row
+   PASS  constrained  40 of 40 items passed, 4888 s
+   PASS  sdc          49 of 49 items passed, 4900 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL sebastopol_mshr (not signed off): 25 passed; failed: clocks, exceptions; open: slack;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check of the design passes but setup: the 25 that passed are lock, placement, size,
+structure, design, grid, bench, crossings, coverage, equiv, lvs, macros, power, gatesim,
+parasitics, electrical, corners, drc, ir, mutants, rtl, routing, constrained, sdc and goals.
+``clocks`` and ``exceptions`` failed only on their pending rows from run 9, under which nothing
+fails any more; the rows are removed. The clock tree's figures: clock-pin slew at typical 24.9 ps
+(limit 60; run 9 read 96.1 ps), skew 43.7 ps, registers on port paths within 18.0 ps of the mean,
+insertion 361 ps at SS. The exceptions are those that the early run had passed on the same SDC:
+29, over 10,933 of 143,151 timed endpoints. ``slack`` is open on the four pending setup rows:
+-81.7 ps at SS in func, capture, bist and tap; shift meets setup (+801 ps), every mode meets
+setup at TT (+92.7 ps) and FF (+167 ps), and hold is met everywhere (+7.7 ps at FF, +27.0 ps at SS).
+The run wrote ``runs/signoff.csv``, equal figure for figure to the one the unread run had written.
+
+With the two rows removed and nothing else changed, the run's failures are all pending, which
+the tool reports as SIGNOFF OPEN; that verdict itself has not been seen, since the run was not
+repeated after the removal.

@@ -20,11 +20,15 @@ global routing and a clock buffer for each SRAM (runs/run10.rst, runs/run11.rst)
 detailed route ran out of memory with 72 violations left, every one against the M3 pad of a via
 stack from the rails to M5. Run 13 narrows those stacks to two cuts a level and routes in two
 stages, so that a database is saved before the router's memory-hungry passes. It met setup
-(+0.09 ps) and hold (+10.3 ps) at global route, and its detailed route ended with no violation in
-2 h 06 min (runs/run13.rst). On its final database the flow's own report reads -81.7 ps of setup
-at SS (the free-entry search) and +6.5 ps of hold. Sign-off's DRC, LVS, power, electrical and hold checks pass
-on it, and the static drop, 2.27% on VDD and 2.26% on VSS, is within the 2.4% limit. The ECO and the full
-sign-off run on run 13's layout are still to come.
+(+0.09 ps) and hold (+10.3 ps) at global route, and its detailed route ended with no violation
+(runs/run13.rst). Built again from the committed files on a new machine, it gave the same figures
+at every stage. Its full sign-off run (run 13 built again) passes every check but setup: -81.7 ps
+at SS in func, capture, bist and tap, on the free-entry search, which is in signoff/pending. The
+run ended SIGNOFF FAIL only on two pending rows from run 9 (clocks, exceptions) under which
+nothing failed any more, and they are removed. Hold is met in every mode at every corner
+(+7.7 ps), and the static drop, 2.27% on VDD and 2.26% on VSS, is within the 2.4% limit. The ECO
+on run 13's routed database reaches +5.0 ps of setup in its repair; its detailed route is the
+open step (runs/run13.rst).
 
 ## Targets and results
 
@@ -36,21 +40,21 @@ sign-off run on run 13's layout are still to come.
 | Memory BIST, idle block | under 5,000 cycles | 1,800 cycles (RTL) | bench run `test=bist`; the bench fails on any other count |
 | Cells | about 50,000, ceiling 100,000 | 82,822 after synthesis, 104,679 instances routed | runs 11 and 13 |
 | MSHRs | 24 to 32 | 24 | runs/trial_synthesis.rst |
-| Setup at SS, func, capture, bist, tap | WNS at least 0 | -81.7 ps (free-entry search), 628 to 662 endpoints | `signoff run --only slack,electrical`, run 13 routed (run 9: -63.3 ps) |
-| Setup at SS, shift, and at FF | WNS at least 0 | met | `signoff run --only slack,electrical`, run 13 routed |
-| Hold at SS and FF, every mode | at least 0 | +7.7 ps worst | `signoff run --only slack,electrical`, run 13 routed |
-| Slew | at most 320 ps | met on every pin; every port buffered | `signoff run --only slack,electrical`, run 13 routed (run 9: 387 ps) |
+| Setup at SS, func, capture, bist, tap | WNS at least 0 | -81.7 ps (free-entry search), 628 to 662 endpoints | full sign-off run on run 13 built again (run 9: -63.3 ps) |
+| Setup at SS, shift, and at FF | WNS at least 0 | met (+801 ps shift at SS, +167 ps at FF) | full sign-off run on run 13 built again |
+| Hold at SS and FF, every mode | at least 0 | +7.7 ps worst | full sign-off run on run 13 built again |
+| Slew | at most 320 ps | met on every pin; every port buffered | full sign-off run on run 13 built again (run 9: 387 ps) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only bench,coverage,mutants`, commit 166d074 (29 of 30 in run 9's full sign-off run) |
-| Coverage of lines and branches | 90% | 99.76% and 99.75% | `signoff run --only coverage`, commit db91950; passes in the full run and on 750c229 |
-| Gate-level bench runs | every run passes on the final netlist | 16 of 16 (fill latency and BIST count asserted) | full sign-off run, run 9 routed |
+| Coverage of lines and branches | 90% | 99.76% and 99.75% | `signoff run --only coverage`, commit db91950; the same in the full sign-off run on run 13 built again |
+| Gate-level bench runs | every run passes on the final netlist | 16 of 16 (fill latency and BIST count asserted) | full sign-off run on run 13 built again |
 | Utilization | 46% at the floorplan | 46.0% at the floorplan, 52% routed | run 9 |
 | SLVT share | at most 28% of cells | 13.4% | `make own-checks` on run 13's `6_final.odb` |
 | Scan chains | 16, lengths within 1% | 16 of 794 or 795 flops, 0.13% apart; shift simulation of every chain passes | `make own-checks`, run 13 routed |
 | Four-state reset | no control output unknown after reset | passes | `make own-checks`, run 13 routed |
-| Routing | M2 to M7, no DRC | 0 router violations; DRC (the deck on 69 of 345 windows) and LVS pass | `signoff run --only drc,lvs`, run 13 routed |
-| Static IR drop | 2.4% at workload power | 2.27% VDD, 2.26% VSS at 121 mW (run 9: 4.45% and 5.02%) | `signoff run --only power,ir`, run 13 routed |
+| Routing | M2 to M7, no DRC | 0 router violations; DRC (the deck on 69 of 345 windows) and LVS pass | full sign-off run on run 13 built again |
+| Static IR drop | 2.4% at workload power | 2.27% VDD, 2.26% VSS at 121 mW (run 9: 4.45% and 5.02%) | full sign-off run on run 13 built again |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | all written by `make views` from run 9's final database (l2_req_valid clock-to-output 643 ps slow, 381 ps fast) | run 9 |
-| Sign-off in five modes at SS and FF | SIGNOFF PASS | run 9: SIGNOFF FAIL (slack, electrical and ir fail, clocks, sdc, constrained and exceptions timed out; 21 checks pass); run 13: power, ir, drc, lvs, electrical and hold pass, setup open; the full run has not run | full run on run 9; groups on run 13 (runs/run13.rst) |
+| Sign-off in five modes at SS and FF | SIGNOFF PASS | run 13: SIGNOFF FAIL on two stale pending rows (clocks, exceptions; removed), slack open on setup at SS, 25 checks pass (run 9: SIGNOFF FAIL, 21 pass) | full run on run 13 built again (runs/run13.rst) |
 
 The gate-level bench runs carry the fill-latency and BIST figures to the routed netlist: the bench
 fails a fill written later than 5 cycles after it arrives, and a BIST run of other than 1,800
@@ -65,7 +69,7 @@ pin and scan scripts, the clock-tree structure (each SRAM on a clock buffer of i
 register leaves, clock gates balanced to the free registers), routing to GDS with DRC and LVS
 clean (runs 9 and 13), and the project's own checks on the routed netlist.
 
-Open, each in signoff/pending with its figure, from run 9's full sign-off run or from the sign-off checks run on run 13's layout:
+Open, or closed since run 9, each with its figure; what is still open is in signoff/pending, from run 13's full sign-off run:
 
 * Setup at SS: -81.7 ps in func, capture, bist and tap on run 13's routed layout (628 to 662
   endpoints), on the free-entry search from `park_entries.entry_ready` to
@@ -80,11 +84,11 @@ Open, each in signoff/pending with its figure, from run 9's full sign-off run or
   (`signoff run --only power,ir`), within the limit by 0.13%, so its pending rows are removed.
   The margin is thin: the SRAMs' power is only what their Liberty and `power.macro_mw` give.
 * The scan ports had no port buffers in run 9. The scan script adds them since run 10.
-* The timing audit behind clocks, sdc, constrained and exceptions needs about four hours a mode at
-  this size; patience is now 6.
-* Clock slew at the typical corner, 96.1 ps against 60 ps on nine register clock pins of one leaf.
-  The SRAM clock pins hung on that leaf. Each SRAM now has its own clock buffer (run 12), which
-  leaves 29.4 ps on run 12's tree before routing.
+* The timing audit behind clocks, sdc, constrained and exceptions ran out of time in run 9. With
+  patience 6 it took about 32 minutes a mode on run 13 and all four checks pass.
+* Clock slew at the typical corner, 96.1 ps against 60 ps on nine register clock pins of one leaf
+  in run 9. The SRAM clock pins hung on that leaf. Each SRAM now has its own clock buffer (run 12);
+  run 13's full sign-off run reads 24.9 ps, and its pending row is removed.
 * Hold cells are a tenth of the instances (9,304 HB4 delay cells in run 13's final database, 9,576
   after run 12's tree, 681 of them at SRAM inputs). Most sit on scan paths between neighbouring
   flops (design review P1, `scripts/hold_cells.py`).
