@@ -53,7 +53,7 @@ open step (runs/run13.rst).
 | Four-state reset | no control output unknown after reset | passes | `make own-checks`, run 13 routed |
 | Routing | M2 to M7, no DRC | 0 router violations; DRC (the deck on 69 of 345 windows) and LVS pass | full sign-off run on run 13 built again |
 | Static IR drop | 2.4% at workload power | 2.27% VDD, 2.26% VSS at 121 mW (run 9: 4.45% and 5.02%) | full sign-off run on run 13 built again |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | all written by `make views` from run 9's final database (l2_req_valid clock-to-output 643 ps slow, 381 ps fast) | run 9 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | all written by `make views` from run 13's final database, each corner in a session of its own (l2_req_valid clock-to-output 535 to 767 ps slow, 321 to 426 ps fast over the table's loads) | run 13 built again (run 9: 643 and 381 ps) |
 | Sign-off in five modes at SS and FF | SIGNOFF PASS | run 13: SIGNOFF FAIL on two stale pending rows (clocks, exceptions; removed), slack open on setup at SS, 25 checks pass (run 9: SIGNOFF FAIL, 21 pass) | full run on run 13 built again (runs/run13.rst) |
 
 The gate-level bench runs carry the fill-latency and BIST figures to the routed netlist: the bench
