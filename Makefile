@@ -25,7 +25,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OR_SEED=7 \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final resume-cts resume-grt resume-route resume-route-cleanup resume-final eco ci ci-function ci-flow check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts grt route final resume-cts resume-grt resume-route resume-route-cleanup resume-final eco resume-eco-route ci ci-function ci-flow check-floorplan test-check-floorplan \
 	mode-timing picture grid-trial views own-checks model signoff signoff-early clean-flow
 
 # Flow stages; ORFS writes a database after each
@@ -85,14 +85,27 @@ resume-final:
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ECO on the routed database, finished as the flow variant "eco": repair at
-# both corners on extracted parasitics, incremental route (on the router's
-# twelve threads: it holds the whole routed design, as in resume-route), then
-# the flow's own final report and GDS from it
+# both corners on extracted parasitics and the incremental global route
+# (flow/eco.tcl, saved as 5_3_eco_grt.odb), then the detailed route in a
+# session of its own (flow/eco_route.tcl), then the flow's own final report
+# and GDS. resume-eco-route starts again from 5_3_eco_grt.odb. The router
+# loads the whole routed design and its first pass runs over the whole die:
+# on run 13 with twelve threads it held 32.7 GB a fifth of the way into that
+# pass and was killed for memory at 38.5 GB beside a sign-off run, so it
+# runs alone and on eight threads.
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+ECO_ROUTE_THREADS := 8
 eco:
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_before_eco.spef
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_before_eco.spef $(ECO_RESULTS)/5_3_eco_grt.odb
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/5_3_eco_grt.odb
+	$(MAKE) --no-print-directory resume-eco-route
+
+resume-eco-route:
+	test -f $(ECO_RESULTS)/5_3_eco_grt.odb
+	rm -f $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 

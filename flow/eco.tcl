@@ -1,6 +1,8 @@
 # ECO on the routed database: the last setup and hold repairs at both
-# corners on extracted parasitics, then an incremental route. Run by
-# 'make eco', which finishes the result as the flow variant "eco".
+# corners on extracted parasitics, legalization and the incremental global
+# route, saved as 5_3_eco_grt.odb; flow/eco_route.tcl routes it in detail in
+# a session of its own. Run by 'make eco', which finishes the result as the
+# flow variant "eco".
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
@@ -149,28 +151,7 @@ utl::info FLW 741 "ECO: $swapped cells swapped in place, [dict size $touched] ne
 
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-  -or_seed $::env(OR_SEED) -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-    -or_seed $::env(OR_SEED) -verbose 1
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-
-# Timing after the ECO, on fresh parasitics (after the database is written,
-# since extraction rewrites its wires in memory)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-read_spef $::env(RESULTS_DIR)/5_route.spef
-puts "After the ECO:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# The detailed route starts from this database in a session of its own
+# (flow/eco_route.tcl), so that it can be run again without the repair
+write_db $::env(RESULTS_DIR)/5_3_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco_grt.sdc

@@ -317,3 +317,31 @@ The run wrote ``runs/signoff.csv``, equal figure for figure to the one the unrea
 With the two rows removed and nothing else changed, the run's failures are all pending, which
 the tool reports as SIGNOFF OPEN; that verdict itself has not been seen, since the run was not
 repeated after the removal.
+
+The ECO on run 13 built again
+=============================
+
+With congestion allowed, ``make eco`` on the rebuilt database repaired as the trial had (setup
++5.03 ps at SS, 443 cells resized; hold +15.0 ps with 3 hold buffers; no slew or capacitance
+miss), legalized with the 99,600 unchanged cells locked, touched 1,514 nets, and the incremental
+global route ended with a warning instead of the error (``GRT-0115``). Its detailed route, still
+in the same session, stopped in its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin fills.update_data\[33\]$_DFF_P_/SE does not have access point
+
+That flop, its neighbours and its net (``net18674``, the scan enable of 43 flops from a
+``BUFx16f``) are the same in the ECO database as in run 13's: the ECO changed none of them. The
+ECO now saves its database after the incremental global route (``5_3_eco_grt.odb``) and routes
+in a second session (``flow/eco_route.tcl``, ``make resume-eco-route``), which on ``DRT-1231``
+reads the pin from the router's messages, removes that net's wires, and routes again, up to 20
+rounds, as 'signoff help closing' advises for this error. Twelve threads were killed for memory
+at 38.5 GB beside the sign-off run; the route now takes eight, alone.
+
+On eight threads, alone, the second session met the same pin in its first round, 20 % into the
+first pass, and ``loads.skid[133]``'s scan-enable pin (``net18751``, also untouched) in its
+second, 90 % into it; each round costs 4 to 13 minutes. The third round went through the first
+pass with 21,331 violations: the router's first pass re-routes every region of the die, so the
+ECO's detailed route costs about what run 13's own did (47,183 violations after its first pass).
+The pass peaked at 37 GB on eight threads.
