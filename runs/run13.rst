@@ -345,3 +345,14 @@ second, 90 % into it; each round costs 4 to 13 minutes. The third round went thr
 pass with 21,331 violations: the router's first pass re-routes every region of the die, so the
 ECO's detailed route costs about what run 13's own did (47,183 violations after its first pass).
 The pass peaked at 37 GB on eight threads.
+
+The third round reached the third pass (10,386 violations after the second) and stopped there on
+``g_parked[1].record_ram/test_wdata[3]``'s scan-enable pin (``net18856``), which is again on no
+net that the ECO changed. The fourth round started again from the first pass (22,497 violations).
+Each round repeats the whole detailed route from its first pass, so a pin found late costs most
+of a route. All three pins are the SE pins of ``SDFHx1`` scan flops. The session was stopped in
+the fourth round to land the records; no ECO database was finished, and sign-off has not judged
+the ECO. What to try next, from these three rounds: remove the wires of every scan-enable net
+(the nets on the flops' SE pins) before the first round, so that the router connects them afresh
+in its first pass, or remove every signal wire and keep the guides, which 'signoff help closing'
+reports as clean and within 7 ps of slack on a smaller block.

@@ -75,8 +75,10 @@ Open, or closed since run 9, each with its figure; what is still open is in sign
   endpoints), on the free-entry search from `park_entries.entry_ready` to
   `park_entries.picked_index_q`. Run 13 met setup at global route and lost it in routing. The
   ECO's repair by sizing reaches +5.0 ps on run 13's routed database; its detailed route stops on
-  scan-enable pins without an access point (DRT-1231) on nets that the ECO did not touch, and
-  routes again pin by pin (runs/run13.rst). Run 9 read -63.3 ps on the parked-load count update, which now drops a cycle
+  scan-enable pins without an access point (DRT-1231) on nets that the ECO did not touch. The
+  script removes each such net's wires and routes again, but every round repeats the whole route;
+  after three such pins it was stopped in its fourth round, and no ECO database is finished
+  (runs/run13.rst). Run 9 read -63.3 ps on the parked-load count update, which now drops a cycle
   after the read (750c229).
 * Slew above 320 ps on 143 to 236 routed pins a corner in run 9. Run 10 on repairs to a margin of
   25%, and on run 13's routed layout sign-off's electrical check finds no slew, capacitance or
