@@ -280,6 +280,12 @@ Fill, final report, GDS            8 min       4.6 GB
 
 From synthesis to GDS took 2 h 05 min (14:07 to 16:12).
 
+``make own-checks`` on the rebuilt ``6_final.odb`` passes as before, in 7.7 minutes: the scan
+shift simulation of the 16 chains (3,220 shift cycles, 2,423 compares a chain, no mismatch), the
+four-state reset simulation, the SLVT share (13.4% of 99,657 cells) and the floorplan check
+(chains of 794 and 795 flops, 0.13% apart). ``make views`` wrote the hand-off views from it in
+9 minutes, each corner in a session of its own.
+
 The full sign-off run on run 13, built again
 ============================================
 
