@@ -8,6 +8,7 @@ DESIGN := sebastopol_mshr
 BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
 LOGS := $(BUILD)/logs/asap7/$(DESIGN)/base
+ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 
 # The platform sets its own list of cells not to use, so ours goes on the
 # command line. DFFHQx4 and DFFLQx4 have no scan twin; the scan flops stay
@@ -25,7 +26,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OR_SEED=7 \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final resume-cts resume-grt resume-route resume-route-cleanup resume-final eco resume-eco-route ci ci-function ci-flow check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts grt route final resume-cts resume-grt resume-route resume-route-cleanup resume-final eco ci ci-function ci-flow check-floorplan test-check-floorplan \
 	mode-timing picture grid-trial views own-checks model signoff signoff-early clean-flow
 
 # Flow stages; ORFS writes a database after each
@@ -84,28 +85,14 @@ resume-route-cleanup:
 resume-final:
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# ECO on the routed database, finished as the flow variant "eco": repair at
-# both corners on extracted parasitics and the incremental global route
-# (flow/eco.tcl, saved as 5_3_eco_grt.odb), then the detailed route in a
-# session of its own (flow/eco_route.tcl), then the flow's own final report
-# and GDS. resume-eco-route starts again from 5_3_eco_grt.odb. The router
-# loads the whole routed design and its first pass runs over the whole die:
-# on run 13 with twelve threads it held 32.7 GB a fifth of the way into that
-# pass and was killed for memory at 38.5 GB beside a sign-off run, so it
-# runs alone and on eight threads.
-ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
-ECO_ROUTE_THREADS := 8
+# ECO on the routed database, finished as the flow variant "eco": the routed
+# parasitics are extracted in a session of their own (flow/eco_extract.tcl),
+# setup is repaired by threshold-voltage swaps that keep every wire
+# (flow/eco_vt.tcl), and the flow's own fill, final report and GDS follow.
 eco:
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_before_eco.spef $(ECO_RESULTS)/5_3_eco_grt.odb
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_before_eco.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(ECO_RESULTS)/5_3_eco_grt.odb
-	$(MAKE) --no-print-directory resume-eco-route
-
-resume-eco-route:
-	test -f $(ECO_RESULTS)/5_3_eco_grt.odb
-	rm -f $(ECO_RESULTS)/5_route.odb
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
@@ -169,9 +156,9 @@ grid-trial:
 # with both loaded the fast model takes the slow clock-to-output.
 VIEWS ?= $(CURDIR)/build/views
 VIEW_SDC ?= constraints/func.sdc
-GDS ?= $(RESULTS)/6_final.gds
+GDS ?= $(ECO_RESULTS)/6_final.gds
 THREADS ?= 8
-views: DATABASE = $(RESULTS)/6_final.odb
+views: DATABASE = $(ECO_RESULTS)/6_final.odb
 # A variable of the flow's settings, such as a corner's Liberty files; our
 # own command-line variables are kept out of that make.
 orfs_value = $(filter-out $(1):,$(shell MAKEFLAGS= $(ORFS) print-$(1)))
@@ -218,10 +205,16 @@ own-checks:
 model:
 	$(MAKE) -C model
 
-# Sign-off of the finished layout, and the early run on the placed database
-signoff: final
-	signoff run signoff/$(DESIGN).toml
+# Sign-off from a clean checkout: the flow to the routed database, the ECO,
+# the command on the ECO's result and the project's own checks on it. The
+# checks run also when the command fails, and the target fails with either.
+signoff:
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks DATABASE=$(ECO_RESULTS)/6_final.odb && exit $$status
 
+# The early run on the placed database
 signoff-early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb --out build/flow_signoff/early -j 8
 

@@ -96,3 +96,9 @@ export ROUTE_CLEANUP_END_ITERATION = 30
 
 # Final database
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
+
+# Final ECO (flow/eco_vt.tcl). Sign-off read run 13's routed setup within
+# 0.01 ps of the flow's own extraction. The swaps still aim 10 ps above zero,
+# because sign-off extracts and times the result on its own.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

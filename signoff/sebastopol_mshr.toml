@@ -12,10 +12,11 @@ patience = 6
 
 # The layout stage is a variable so that a placed database can stand in for
 # the final one while the flow is under way (-D stage=3_place), and the flow
-# variant another, for the result of 'make eco' (-D variant=eco).
+# variant another: the result of 'make eco' by default, or the flow's own
+# routed layout before it (-D variant=base).
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/sebastopol_mshr/base/1_2_yosys.v"
