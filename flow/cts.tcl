@@ -121,6 +121,9 @@ dict for {macro entries} $sram_pins {
 }
 global_connect
 
+# Scan chains by clock leaf, before any hold repair
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # The tree as built, with the SRAMs on it, for work on the steps below
 orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 

@@ -1,6 +1,8 @@
 # Scan insertion by odb. Sourced before the floorplan, it turns every plain
 # flop into its scan twin; sourced after global placement, it stitches the
-# chains in placement order. The stock scan_replace fails on this kit.
+# chains in placement order. The stock scan_replace fails on this kit. Once
+# the clock tree is built, scan_restitch.tcl orders each chain again by
+# clock leaf with the procs below.
 
 set ::scan_block [ord::get_db_block]
 set ::scan_db [ord::get_db]
@@ -88,6 +90,28 @@ proc scan_fanout_registers {iterm depth} {
   return [lsort -unique $found]
 }
 
+# Flops that capture from another clock, and the second stage that follows
+# each first stage
+proc scan_capture_rules {flops} {
+  set ::scan_follower {}
+  set ::scan_foreign {}
+  foreach inst $flops {
+    set clock [scan_domain $inst]
+    set captures 0
+    foreach source [scan_fanin_registers [$inst findITerm D] 3] {
+      if {[scan_domain $source] ne $clock} { set captures 1 }
+    }
+    if {!$captures} continue
+    dict set ::scan_foreign $inst 1
+    set next [scan_fanout_registers [$inst findITerm QN] 2]
+    if {[llength $next] != 1} continue
+    set next [lindex $next 0]
+    if {$next eq $inst || [scan_domain $next] ne $clock || ![regexp {^SDF} [[$next getMaster] getName]]} continue
+    if {$next in [dict values $::scan_follower] || $inst in [scan_run $next]} continue
+    dict set ::scan_follower $inst $next
+  }
+}
+
 # The net that a port reaches past the flow's port buffer, if it has one
 proc scan_port_net {name} {
   set net [[$::scan_block findBTerm $name] getNet]
@@ -142,23 +166,8 @@ foreach inst $flops {
 
 # A first stage that only feeds a second stage is followed by it in the
 # chain, and no chain ends on a flop that captures from another clock.
-set ::scan_follower {}
-set foreign {}
-foreach inst $flops {
-  set clock [scan_domain $inst]
-  set captures 0
-  foreach source [scan_fanin_registers [$inst findITerm D] 3] {
-    if {[scan_domain $source] ne $clock} { set captures 1 }
-  }
-  if {!$captures} continue
-  dict set foreign $inst 1
-  set next [scan_fanout_registers [$inst findITerm QN] 2]
-  if {[llength $next] != 1} continue
-  set next [lindex $next 0]
-  if {$next eq $inst || [scan_domain $next] ne $clock || ![regexp {^SDF} [[$next getMaster] getName]]} continue
-  if {$next in [dict values $::scan_follower] || $inst in [scan_run $next]} continue
-  dict set ::scan_follower $inst $next
-}
+scan_capture_rules $flops
+set foreign $::scan_foreign
 set followed [dict values $::scan_follower]
 
 # Chain lengths, equal within one flop
