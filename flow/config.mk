@@ -64,6 +64,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
+# Repair aims 25 ps above zero for setup. With the measured layer
+# capacitance (flow/setup.tcl), 95% of run 13's routed setup misses read
+# within 23.5 ps of their routed slack at global route.
+export SETUP_SLACK_MARGIN = 25
+
 # Sign-off times each corner on its own and reads hold a few ps worse than
 # the flow's two-corner session, so hold is repaired with a margin.
 export HOLD_SLACK_MARGIN = 15
