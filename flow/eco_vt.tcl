@@ -66,6 +66,20 @@ proc on_clock_tree {inst} {
   return 0
 }
 
+# A register path starts at its launching flop's output. The flop's own
+# stage is timed from the clock's arrival at its clock pin, on the edge
+# that launches it.
+proc launch_arrival {pin} {
+  set cell [get_cells -of_objects $pin]
+  set falling [regexp {^(DFFL|SDFL|DLL)} [get_property $cell ref_name]]
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $input is_register_clock]} {
+      return [get_property $input [expr {$falling ? "arrival_max_fall" : "arrival_max_rise"}]]
+    }
+  }
+  return ""
+}
+
 # Rounds: on the worst path to each endpoint below the margin, the slowest
 # stage that can still be swapped becomes SLVT. One stage a path a round
 # keeps the count near what the endpoints need.
@@ -81,19 +95,33 @@ proc swap_rounds {} {
     set paths [find_timing_paths -path_delay max -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max $setup_margin]
     if {[llength $paths] == 0} break
-    set picks [dict create]
+    # Points are read off every path before anything else is asked of the
+    # timer: a pin's arrival query can rebuild the search and free the paths.
+    set records {}
     foreach path $paths {
+      set points {}
+      foreach point [get_property $path points] {
+        lappend points [list [get_property $point pin] [get_property $point arrival]]
+      }
+      lappend records $points
+    }
+
+    set picks [dict create]
+    foreach points $records {
       set best ""
       set best_delay -1
       set previous_arrival ""
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {$previous_arrival ne "" && [get_property $pin direction] eq "output"} {
-          set inst_name [get_full_name [get_cells -of_objects $pin]]
-          set inst [$block findInst $inst_name]
+      foreach point $points {
+        lassign $point pin arrival
+        set output [expr {[get_property $pin direction] eq "output"}]
+        if {$previous_arrival eq "" && $output} {
+          set previous_arrival [launch_arrival $pin]
+        }
+        if {$previous_arrival ne "" && $output} {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          set inst_name [$inst getName]
           set delay [expr {$arrival - $previous_arrival}]
-          if {$inst ne "NULL" && $delay > $best_delay && ![dict exists $picks $inst_name]
+          if {$delay > $best_delay && ![dict exists $picks $inst_name]
               && ![dict exists $kept $inst_name]
               && [slvt_twin [[$inst getMaster] getName]] ne "" && ![on_clock_tree $inst]} {
             set best $inst_name
@@ -108,30 +136,49 @@ proc swap_rounds {} {
     foreach inst_name [dict keys $picks] {
       set inst [$block findInst $inst_name]
       set old [[$inst getMaster] getName]
-      replace_cell $inst_name [slvt_twin $old]
+      $inst swapMaster [$::db findMaster [slvt_twin $old]]
       dict set swapped $inst_name $old
     }
     utl::info FLW 760 "ECO: round $round, [llength $paths] endpoints below the margin, [dict size $picks] cells swapped to SLVT, worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps."
   }
 }
 
-# A faster stage can break hold on a short path through it. Such swaps are
-# taken back and kept out of later rounds, and setup is repaired again.
+# A faster stage can break hold on a short path through it. Where a path
+# ends below the hold margin and below its slack before the swaps, its
+# swaps are taken back and kept out of later rounds, and setup is repaired
+# again.
+set hold_before [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $hold_margin] {
+  dict set hold_before [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
 set reverted 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   swap_rounds
   set hold_paths [find_timing_paths -path_delay min -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $hold_margin]
-  set taken 0
+  set records {}
   foreach path $hold_paths {
+    set pins {}
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
+      lappend pins [get_property $point pin]
+    }
+    lappend records [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $pins]
+  }
+  set taken 0
+  foreach record $records {
+    lassign $record endpoint slack pins
+    if {[dict exists $hold_before $endpoint] && $slack >= [dict get $hold_before $endpoint]} continue
+    foreach pin $pins {
       if {[get_property $pin direction] ne "output"} continue
-      set inst_name [get_full_name [get_cells -of_objects $pin]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set inst_name [$inst getName]
       if {[dict exists $swapped $inst_name]} {
-        replace_cell $inst_name [dict get $swapped $inst_name]
+        set old [dict get $swapped $inst_name]
+        $inst swapMaster [$::db findMaster $old]
         dict unset swapped $inst_name
         dict set kept $inst_name 1
+        utl::info FLW 762 "ECO: $inst_name back to $old for hold at $endpoint."
         incr taken
       }
     }
