@@ -748,8 +748,9 @@ BIST access
 The run takes 1,800 core cycles from the synchronized request to done when
 the block is idle at the start, against a limit of 5,000. Under traffic the
 drain adds the time to finish the outstanding misses (about 1,900 cycles in
-the testbench's run). That is under 50 ``tck`` cycles, so one status read
-after the request normally sees Done. Writing MBIST_CTRL = 1 again starts
+the testbench's run). The idle run is about 42 ``tck`` cycles. The first
+status read after the request captures about 13 ``tck`` cycles after it, so
+on an idle block the second read normally sees Done. Writing MBIST_CTRL = 1 again starts
 another run. The macro contents are undefined afterwards, which is harmless
 because the block qualifies every row it reads with state held in flops.
 
