@@ -8,7 +8,7 @@ setup, in ps. Hold is the worst hold slack in ps. Overflow is from a global rout
 database, and DRC is the detailed router's count at its end. Area is the placed standard-cell and
 macro area. The detailed-route row is the flow's final report, on its constraints with both corners
 and extracted parasitics. The sign-off rows are the func mode at SS from the full sign-off runs; hold
-at FF was +1.0 ps in run 9 and +7.7 ps in run 13.
+at FF was +1.0 ps in run 9, +7.7 ps in run 13 and +8.3 ps in run 14.
 
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS         Hold    Overflow  DRC   Area (um2)
@@ -43,6 +43,12 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 13     750c229      24      global route    104,679          +0.09      0           +10.3   0         --    52.0% util
 13     750c229      24      detailed route  104,679          -81.7      -11,164     +6.5    --        0     16,453 (52%)
 13     750c229      24      sign-off, func  --               -81.7      -10,930     +27.0   --        --    --
+13     c1a1f54      24      ECO, sign-off   --               +5.0       0           +27.0   --        --    1,005 swaps; run stopped
+14     5b3d80b      24      detailed place  91,034           +7.1       0           -17.9   --        --    47.2% util
+14     5b3d80b      24      global route    101,446          +25.0      0           +13.9   0         --    51.1% util
+14     5b3d80b      24      detailed route  101,446          -18.4      -30.7       +6.1    --        0     51.1% util
+14     5b3d80b      24      ECO             101,446          +10.9      0           +6.1    --        0     38 swaps
+14     5b3d80b      24      sign-off, func  --               +10.9      0           +21.8   --        --    --
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -53,6 +59,10 @@ Records
   clock tree and the first placement of the current RTL.
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
+* ``run14.rst``: the final ECO by threshold-voltage swaps, its sign-off run on run 13, and run 14
+  from synthesis with the picker's index tree, the measured layer capacitance, a 25 ps setup
+  margin and the scan chains ordered by clock leaf, through ``make signoff``.
+* ``global_route_correlation.rst``: run 13's global-route estimate against its routed extraction.
 * ``run13.rst``: the last violations of run 12's route placed on the rail stacks' M3 pads, the
   grid with two cuts a level in those stacks (K2), routing in two stages, run 13 from the
   floorplan with K2, run 13 built again on a new machine with the same figures, its full
@@ -71,8 +81,10 @@ Records
 
 ``placed.png`` is run 5's detailed placement, drawn by ``scripts/layout_picture.py`` from the
 database's DEF. ``run12_global_route.png`` is run 12's ``5_1_grt.odb``, drawn the same way from its
-DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 13's routed block, the flow's own ``final_routing`` picture
-from its final report, scaled to 900 pixels with ImageMagick's ``convert``.
+DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 14's routed block after the ECO, the flow's own ``final_routing`` picture
+from its final report, scaled to 900 pixels with ImageMagick's ``convert``. ``layout.png``, in the
+project's README, is the same report's ``final_placement`` picture, scaled to 640 pixels and 32
+colours the same way.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run, written by
 ``signoff run signoff/sebastopol_mshr.toml --record`` (run 13 built again); later runs' ``record``
