@@ -21,10 +21,11 @@ View          File                           Made by
 GDS           ``sebastopol_mshr.gds``        Copy of the ECO's ``6_final.gds``, merged with the
                                              kit's cell layouts. The nine SRAM cells are empty,
                                              because the kit has no layout for its fakeram macros.
-LEF           ``sebastopol_mshr.lef``        ``write_abstract_lef -bloat_occupied_layers``. Signal
-                                             pins on M4 to M7 at the edges given under Pins, VDD
-                                             and VSS pins on the M9 straps, and M1 to M9 obstructed
-                                             over the whole outline.
+LEF           ``sebastopol_mshr.lef``        ``write_abstract_lef -bloat_occupied_layers``, then
+                                             edited by ``flow/views.tcl``. Signal pins on M4 to M7
+                                             at the edges given under Pins, VDD and VSS pins on
+                                             their M8 and M9 straps, and M1 to M7 obstructed over
+                                             the whole outline.
 Netlist       ``sebastopol_mshr.v``          ``write_verilog`` without fill, tap and decap cells. It
                                              holds the scan flops, the 16 stitched chains, their
                                              lockup latches and the ``scan_out`` gates.
@@ -82,17 +83,17 @@ pads then lie over the block, partly at its south and west edges, among them a p
 staging bank and a pair over the parked-load row. Sign-off feeds each pad as source points on
 the M9 straps under it (``signoff/sebastopol_mshr.toml``, section ``power``).
 
-The figures below come from run 13 with the final ECO, full sign-off run, at the typical
+The figures below come from run 14's sign-off run inside ``make signoff``, at the typical
 corner with the activity of the testbench's sustained workload (one store and one fill sector
 per cycle with wakeups).
 
 =========================================================  ==========
 Part                                                       Power
 =========================================================  ==========
-Standard cells                                             48.2 mW
+Standard cells                                             47.1 mW
 SRAMs, their Liberty figures                               41.4 mW
 SRAMs, 3.5 mW added to each of the nine                    31.5 mW
-Total at the workload                                      121.1 mW
+Total at the workload                                      120.1 mW
 =========================================================  ==========
 
 Sign-off counts each SRAM at its Liberty figure plus 3.5 mW, 72.9 mW for the nine, where the
@@ -101,16 +102,16 @@ specification takes 3.5 mW each (31.5 mW). The drop below is pessimistic by that
 =====  ===============  ====================  =====================  =================
 Rail   Worst drop       At the workload       At 1.25 x workload     Left of the 3%
 =====  ===============  ====================  =====================  =================
-VDD    15.9 mV          2.27%                 2.84%                  0.16%
-VSS    15.8 mV          2.26%                 2.83%                  0.17%
+VDD    14.6 mV          2.09%                 2.61%                  0.39%
+VSS    15.7 mV          2.24%                 2.80%                  0.20%
 =====  ===============  ====================  =====================  =================
 
 Percentages are of the 0.7 V supply that the check uses. Static drop scales with current, so
-the 1.25 column is the workload figure times 1.25. The worst VDD point is beside staging data
-SRAM 0 (``sram_clock_buffer_4``), and the worst VSS point a clock buffer of the fill merge at
-(138.7, 32.9) um. The block's own limit is 2.4% at the workload, which it meets. The drops of
-the levels above add to it, so the bumps, package and any metal above M9 share the 0.16% that
-is left. A run with the SRAMs at the specification's 3.5 mW each would leave more, but it has
+the 1.25 column is the workload figure times 1.25. The worst VDD point is a hold cell beside
+staging data SRAM 0 at (105.7, 53.7) um, and the worst VSS point a flop of staging data SRAM 2's
+test collar at (138.9, 54.0) um. The block's own limit is 2.4% at the workload, which it meets. The drops of
+the levels above add to it, so the bumps, package and any metal above M9 share the 0.20% that
+is left on the worse rail. A run with the SRAMs at the specification's 3.5 mW each would leave more, but it has
 not been made.
 
 Obligations of the neighbours
@@ -158,9 +159,8 @@ Scan
 The netlist has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 crosses from the TAP
 clock to the APB clock and then to the core clock, and chains 1 to 15 are on ``clk`` alone. Each
 ``scan_out`` is gated by ``test_mode`` and is 0 outside test. The table is the chain report of
-run 14's clock-tree stage, the newest. Run 13, whose final ECO database the views come from, has
-the same chains by length, latch and clock, and the scan shift simulation of that database
-passes on all 16.
+run 14's clock-tree stage, whose final ECO database the views come from, and the scan shift
+simulation of that database passes on all 16.
 
 ==========  ======  =======  ===================  ============  ================
 Chains      Flops   Lockups  Clocks in order      Shift cycles  At ``scan_out``

@@ -143,7 +143,48 @@ threads, and the ECO with its final report and GDS 18 minutes.
 The sign-off run of make signoff
 --------------------------------
 
-SIGNOFF
+``make signoff`` ran the command with the configuration's defaults on the ECO's final database,
+and its checks took 47 minutes. Its last lines:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 31 items passed, 610 s
+           fail slew/func/SS: 20 pins over; worst _110237_/A 0.326 ns (at most 0.32), _110238_/A1 0.3259 ns (at most 0.32)
+           fail slew/func/FF: 26 pins over; worst _110237_/A 0.3448 ns (at most 0.32), _110238_/A1 0.3448 ns (at most 0.32)
+           ...
+   PASS  slack        105 of 105 items passed, 615 s
+   PASS  exceptions   3 of 3 items passed, 2617 s
+   PASS  clocks       55 of 55 items passed, 2618 s
+   PASS  constrained  40 of 40 items passed, 2618 s
+   PASS  sdc          49 of 49 items passed, 2626 s
+   PASS  routing      6 of 6 items passed, 2820 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       18 of 21 items passed, 0 s
+           fail cell_area_um2: 13156, recorded as 13458 (within 269)
+           fail setup_slack_ns: 0.010918, recorded as -0.081675 (within 0.0189)
+           fail wire_length_um: 9.8395e+05, recorded as 1.0623e+06 (within 2.12e+04)
+   SIGNOFF FAIL sebastopol_mshr (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is met in every mode at every corner: +10.9 ps at SS in func, capture, bist and tap,
++139.9 ps at TT, +187.7 ps at FF, and +779 ps in shift. Hold is met everywhere: +8.3 ps at FF,
++17.2 ps at TT, +21.8 ps at SS. The clock tree reads 35.1 ps of clock-pin slew at TT (limit 60),
+47.0 ps of skew and 28.7 ps at the port registers. The static drop is 2.09% on VDD and 2.24% on
+VSS at 120.1 mW. DRC, LVS, the bench, gate-level runs (16 of 16), coverage (99.76% of lines,
+99.75% of branches) and mutants (30 of 30, 20 of 20 in control) pass. ``record`` fails because
+``runs/signoff.csv`` holds run 13's figures, and run 14's cell area, setup slack and wire length
+moved by more than 2%. The project's own checks then passed on the same database:
+
+.. code-block:: text
+
+   scan_shift: PASS (3220 shift cycles, log /var/cache/sebastopol-run14/own_checks/scan_shift/vvp.log)
+   xprop_reset: PASS (log /var/cache/sebastopol-run14/own_checks/xprop/vvp.log)
+   vt_share: PASS: SLVT 17.9% of 96424 cells (limit 28%)
+   floorplan check: 0 failed
+
+``make signoff`` took 3 h 01 min from an empty build folder and failed, as it must on a failed
+sign-off. The worst setup and hold paths are in ``run14_paths.txt``.
+
+RECORD
 
 Slew at the fast corner
 -----------------------
