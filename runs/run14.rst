@@ -184,7 +184,19 @@ moved by more than 2%. The project's own checks then passed on the same database
 ``make signoff`` took 3 h 01 min from an empty build folder and failed, as it must on a failed
 sign-off. The worst setup and hold paths are in ``run14_paths.txt``.
 
-RECORD
+With the slew row in ``signoff/pending`` (f914041), ``signoff run signoff/sebastopol_mshr.toml
+--record -j 12 --out build/signoff/record14`` ran on the same database in 73 minutes, beside CI:
+
+.. code-block:: text
+
+   OPEN  electrical   16 of 31 items passed, 714 s
+   PASS  slack        105 of 105 items passed, 721 s
+   PASS  exceptions   3 of 3 items passed, 4339 s
+   PASS  clocks       55 of 55 items passed, 4340 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN sebastopol_mshr (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It rewrote ``runs/signoff.csv`` with run 14's figures.
 
 Slew at the fast corner
 -----------------------
