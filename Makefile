@@ -9,6 +9,7 @@ BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
 LOGS := $(BUILD)/logs/asap7/$(DESIGN)/base
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/eco
 
 # The platform sets its own list of cells not to use, so ours goes on the
 # command line. DFFHQx4 and DFFLQx4 have no scan twin; the scan flops stay
@@ -89,12 +90,17 @@ resume-final:
 # parasitics are extracted in a session of their own (flow/eco_extract.tcl),
 # setup is repaired by threshold-voltage swaps that keep every wire
 # (flow/eco_vt.tcl), and the flow's own fill, final report and GDS follow.
+# The target fails after the GDS where the ECO's own check (setup, hold, slew
+# and capacitance at both corners) failed.
 eco:
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_before_eco.spef
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_before_eco.spef $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_REPORTS)/eco_check.rpt
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cat $(ECO_REPORTS)/eco_check.rpt
+	grep -qx PASS $(ECO_REPORTS)/eco_check.rpt
 
 # CI: the bench's own tests and sign-off groups, then the flow through
 # global placement with its logs, the floorplan targets and the early run
@@ -207,12 +213,18 @@ model:
 
 # Sign-off from a clean checkout: the flow to the routed database, the ECO,
 # the command on the ECO's result and the project's own checks on it. The
-# checks run also when the command fails, and the target fails with either.
+# command and the checks run also when the ECO's own check or the command
+# fails, and the target fails with any of the three. SIGNOFF_ARGS passes
+# options to the command, such as --release or --record.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory route
-	$(MAKE) --no-print-directory eco
-	signoff run signoff/$(DESIGN).toml; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks DATABASE=$(ECO_RESULTS)/6_final.odb && exit $$status
+	$(MAKE) --no-print-directory eco; eco=$$?; \
+	  test -f $(ECO_RESULTS)/6_final.odb || exit 1; \
+	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory own-checks DATABASE=$(ECO_RESULTS)/6_final.odb; own=$$?; \
+	  echo "signoff: eco $$eco, signoff run $$status, own checks $$own"; \
+	  test $$eco -eq 0 -a $$status -eq 0 -a $$own -eq 0
 
 # The early run on the placed database
 signoff-early:

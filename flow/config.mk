@@ -83,6 +83,7 @@ export MAX_ROUTING_LAYER = M7
 # and -18.6 ps with it, as demand moved from M2, M3 and M5 to M6 and M7.
 # -critical_nets_percentage 10 alone changed nothing. (runs/run10.rst)
 export ENABLE_RESISTANCE_AWARE = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt.tcl
 
 # Detailed routing stops after pass 12 and saves its database. With eight

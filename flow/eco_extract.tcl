@@ -14,7 +14,13 @@ source $::env(PROJECT_SDC)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_before_eco.spef
-read_spef $::env(RESULTS_DIR)/5_route_before_eco.spef
+
+# One read for each corner. Read once, the SPEF reached the slow corner only,
+# and run 14's fast corner read net15109's slew as 235 ps where sign-off and
+# a read per corner give 345 ps.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_before_eco.spef
+}
 
 puts "Before the ECO:"
 report_worst_slack -max

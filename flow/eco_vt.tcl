@@ -11,8 +11,11 @@ source $::env(PROJECT_SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Routed parasitics, extracted by flow/eco_extract.tcl in a session of its own
-read_spef $::env(RESULTS_DIR)/5_route_before_eco.spef
+# Routed parasitics, extracted by flow/eco_extract.tcl in a session of its
+# own, read once for each corner (a single read reaches the slow corner only)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_before_eco.spef
+}
 
 puts "Before the swaps:"
 report_worst_slack -max
@@ -204,3 +207,22 @@ close $report
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# Result check on the routed parasitics of both corners: setup and hold met,
+# no slew or capacitance miss. The database is written either way, and the
+# verdict goes to eco_check.rpt for 'make eco' to read.
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+set failures {}
+if {$setup < 0} { lappend failures "setup [format %.2f $setup] ps" }
+if {$hold < 0} { lappend failures "hold [format %.2f $hold] ps" }
+if {$slews > 0} { lappend failures "$slews slew misses" }
+if {$caps > 0} { lappend failures "$caps capacitance misses" }
+report_check_types -max_slew -max_capacitance -violators
+set check [open $::env(REPORTS_DIR)/eco_check.rpt w]
+puts $check "setup [format %.2f $setup] ps, hold [format %.2f $hold] ps, $slews slew misses, $caps capacitance misses"
+puts $check [expr {[llength $failures] ? "FAIL: [join $failures {, }]" : "PASS"}]
+close $check
+utl::info FLW 763 "ECO check: [expr {[llength $failures] ? "FAIL, [join $failures {, }]" : "PASS"}]."
