@@ -78,8 +78,11 @@ Open, each in signoff/pending or listed here:
   (within the locked ceiling of 100,000).
 * The BIST march monitor (`tb/bist_march_monitor.sv`) does not check idle cycles between
   operations, data bits outside the write mask, or addresses on cycles without an enable, and a run
-  cut by reset only has to show a correct prefix. The single-port model's failure path has not been
-  shown failing on a bad input of its own; the register file's has.
+  cut by reset only has to show a correct prefix. `tests/test_bist_monitor.py` drives the
+  single-port monitor alone: a good March C- passes, and a wrong address, a write for a read, wrong
+  write data, wrong read data and one operation too many each fail with the expected message.
+  Idle cycles and a march stopped one operation short pass the monitor itself; the bench's cycle
+  count and its comparison of operations with the expected length catch those.
 * The ECO has no check of its own that fails on a bad input; sign-off judges its result.
 
 The run history is in runs/README.rst.
