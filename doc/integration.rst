@@ -83,7 +83,7 @@ pads then lie over the block, partly at its south and west edges, among them a p
 staging bank and a pair over the parked-load row. Sign-off feeds each pad as source points on
 the M9 straps under it (``signoff/sebastopol_mshr.toml``, section ``power``).
 
-The figures below come from run 14's sign-off run inside ``make signoff``, at the typical
+The figures below come from the full sign-off run on run 15's final database, at the typical
 corner with the activity of the testbench's sustained workload (one store and one fill sector
 per cycle with wakeups).
 
@@ -102,7 +102,7 @@ specification takes 3.5 mW each (31.5 mW). The drop below is pessimistic by that
 =====  ===============  ====================  =====================  =================
 Rail   Worst drop       At the workload       At 1.25 x workload     Left of the 3%
 =====  ===============  ====================  =====================  =================
-VDD    14.6 mV          2.09%                 2.61%                  0.39%
+VDD    14.5 mV          2.08%                 2.60%                  0.40%
 VSS    15.7 mV          2.24%                 2.80%                  0.20%
 =====  ===============  ====================  =====================  =================
 
@@ -159,7 +159,7 @@ Scan
 The netlist has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 crosses from the TAP
 clock to the APB clock and then to the core clock, and chains 1 to 15 are on ``clk`` alone. Each
 ``scan_out`` is gated by ``test_mode`` and is 0 outside test. The table is the chain report of
-run 14's clock-tree stage, whose final ECO database the views come from, and the scan shift
+run 15's clock-tree stage, whose final ECO database the views come from, and the scan shift
 simulation of that database passes on all 16.
 
 ==========  ======  =======  ===================  ============  ================
@@ -175,8 +175,8 @@ returns its data inverted. Chain 0 starts with 43 ``tck`` flops, of which the fi
 is clocked on the falling edge, so the chain needs one shift cycle less than it has flops. A
 lockup latch on ``tck`` follows, then 87 ``pclk`` flops, a latch on ``pclk``, and 665 ``clk``
 flops. Each latch is clocked by the flop that launches into it and adds no shift cycle. The
-order within each clock segment differs between the runs, because run 14 orders it again by
-clock leaf after the tree is built. Patterns therefore take the member order from
+flow orders each clock segment again by clock leaf after the tree is built, so the order can
+change from run to run. Patterns therefore take the member order from
 ``scan_chains_order.rpt`` of the run that the views come from.
 
 The 27 flops with an asynchronous reset stay out of the chains: the TAP state, instruction and

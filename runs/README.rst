@@ -7,7 +7,8 @@ on the flow's constraints unless the row says a mode, with placement parasitics.
 setup, in ps. Hold is the worst hold slack in ps. Overflow is from a global route of the
 database, and DRC is the detailed router's count at its end. Area is the placed standard-cell and
 macro area. The detailed-route row is the flow's final report, on its constraints with both corners
-and extracted parasitics. The sign-off rows are the func mode at SS from the full sign-off runs; hold
+and extracted parasitics; from run 15 on, the detailed-route and ECO rows are the ECO's sessions,
+which read the SPEF once for each corner (runs/run15.rst). The sign-off rows are the func mode at SS from the full sign-off runs; hold
 at FF was +1.0 ps in run 9, +7.7 ps in run 13 and +8.3 ps in run 14.
 
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
@@ -49,6 +50,9 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 14     5b3d80b      24      detailed route  101,446          -18.4      -30.7       +6.1    --        0     51.1% util
 14     5b3d80b      24      ECO             101,446          +10.9      0           +6.1    --        0     38 swaps
 14     5b3d80b      24      sign-off, func  --               +10.9      0           +21.8   --        --    --
+15     5b3d80b      24      global route    101,693          +23.8      0           +13.9   0         --    51.3% util
+15     5b3d80b      24      detailed route  101,693          +0.35      0           +3.2    --        0     51.3% util
+15     5b3d80b      24      ECO             101,693          +10.8      0           +3.2    --        0     13 swaps
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -59,6 +63,10 @@ Records
   clock tree and the first placement of the current RTL.
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
+* ``run15.rst``: the slew miss of run 14 traced to a SPEF read that reached one corner and to
+  the global route's estimate of nets with many loads, the fanout limit of 64 after global
+  route, the ECO's own check, and run 15 from synthesis through ``make signoff`` and the
+  release run.
 * ``run14.rst``: the final ECO by threshold-voltage swaps, its sign-off run on run 13, and run 14
   from synthesis with the picker's index tree, the measured layer capacitance, a 25 ps setup
   margin and the scan chains ordered by clock leaf, through ``make signoff``.
@@ -81,7 +89,7 @@ Records
 
 ``placed.png`` is run 5's detailed placement, drawn by ``scripts/layout_picture.py`` from the
 database's DEF. ``run12_global_route.png`` is run 12's ``5_1_grt.odb``, drawn the same way from its
-DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 14's routed block after the ECO, the flow's own ``final_routing`` picture
+DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 15's routed block after the ECO, the flow's own ``final_routing`` picture
 from its final report, scaled to 900 pixels with ImageMagick's ``convert``. ``layout.png``, in the
 project's README, is the same report's ``final_placement`` picture, scaled to 640 pixels and 32
 colours the same way.
