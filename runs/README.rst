@@ -53,6 +53,9 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 15     5b3d80b      24      global route    101,693          +23.8      0           +13.9   0         --    51.3% util
 15     5b3d80b      24      detailed route  101,693          +0.35      0           +3.2    --        0     51.3% util
 15     5b3d80b      24      ECO             101,693          +10.8      0           +3.2    --        0     13 swaps
+16     5b3d80b      24      global route    101,693          +23.8      0           +13.9   0         --    51.3% util
+16     5b3d80b      24      detailed route  101,693          +0.35      0           +3.2    --        0     51.3% util
+16     5b3d80b      24      ECO             101,693          +10.8      0           +3.2    --        0     13 swaps
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -63,10 +66,12 @@ Records
   clock tree and the first placement of the current RTL.
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
+* ``run16.rst``: run 15's flow built again from a clean checkout on a new machine, with the
+  same layout, and its full sign-off run with ``--record``.
 * ``run15.rst``: the slew miss of run 14 traced to a SPEF read that reached one corner and to
   the global route's estimate of nets with many loads, the fanout limit of 64 after global
-  route, the ECO's own check, and run 15 from synthesis through ``make signoff`` and the
-  release run.
+  route, the ECO's own check, and run 15 from synthesis through ``make signoff``, which the
+  command refused for ``--release`` together with ``--record``.
 * ``run14.rst``: the final ECO by threshold-voltage swaps, its sign-off run on run 13, and run 14
   from synthesis with the picker's index tree, the measured layer capacitance, a 25 ps setup
   margin and the scan chains ordered by clock leaf, through ``make signoff``.

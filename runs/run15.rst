@@ -1,6 +1,6 @@
-=====================================================
-Run 15: slew at the fast corner, and the release run
-=====================================================
+======================================
+Run 15: slew at the fast corner
+======================================
 
 Run 14's sign-off run left one item open: slew on ``net15109``, a ``BUFx10`` (``place15110``)
 driving 80 NAND2 and OA21 inputs, read 344.8 ps at FF and 326.0 ps at SS against Liberty's 320 ps.
@@ -148,3 +148,8 @@ The command itself did not run inside ``make signoff``: it refuses ``--release``
    signoff: eco 0, signoff run 2, own checks 0
 
 ``make signoff`` took 2 h 27 min and failed on that refusal alone.
+
+A sign-off run with ``--record`` alone then started on run 15's database. It had passed every
+check up to the tap mode's timing audit, among them electrical (31 of 31), slack (105 of 105), ir,
+drc, lvs, gatesim, mutants and coverage, when the machine was shut down, and its report was lost.
+Run 16 (runs/run16.rst) builds the same flow again and makes that run.

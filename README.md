@@ -106,8 +106,10 @@ The run history is in runs/README.rst.
 | `make own-checks DATABASE=...` | the project's own checks: scan shift through every chain, four-state reset, SLVT share, floorplan |
 
 The test command is `make ci`; `.ci/run` installs pytest and calls it. From a fresh clone, with an
-empty HOME and only PATH set, `.ci/run` passed in 1,049 s (17.5 minutes) at commit f914041, beside
-a full sign-off run on twelve cores. The aim is 20 minutes.
+empty HOME and only PATH set, `.ci/run` passed in 2,664 s (44 minutes) at commit b70181a, while
+`make signoff` ran synthesis and placement on the same 15 cores; at f914041, beside a full
+sign-off run on twelve cores, it had taken 1,049 s. The aim is 20 minutes, and it has not been
+timed on an idle machine.
 
 ## Tools
 
