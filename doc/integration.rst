@@ -83,14 +83,14 @@ pads then lie over the block, partly at its south and west edges, among them a p
 staging bank and a pair over the parked-load row. Sign-off feeds each pad as source points on
 the M9 straps under it (``signoff/sebastopol_mshr.toml``, section ``power``).
 
-The figures below come from the full sign-off run on run 15's final database, at the typical
+The figures below come from the full sign-off run on run 16's final database, at the typical
 corner with the activity of the testbench's sustained workload (one store and one fill sector
 per cycle with wakeups).
 
 =========================================================  ==========
 Part                                                       Power
 =========================================================  ==========
-Standard cells                                             47.1 mW
+Standard cells                                             47.2 mW
 SRAMs, their Liberty figures                               41.4 mW
 SRAMs, 3.5 mW added to each of the nine                    31.5 mW
 Total at the workload                                      120.1 mW
@@ -159,7 +159,7 @@ Scan
 The netlist has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 crosses from the TAP
 clock to the APB clock and then to the core clock, and chains 1 to 15 are on ``clk`` alone. Each
 ``scan_out`` is gated by ``test_mode`` and is 0 outside test. The table is the chain report of
-run 15's clock-tree stage, whose final ECO database the views come from, and the scan shift
+run 16's clock-tree stage, whose final ECO database the views come from, and the scan shift
 simulation of that database passes on all 16.
 
 ==========  ======  =======  ===================  ============  ================

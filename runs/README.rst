@@ -9,7 +9,7 @@ database, and DRC is the detailed router's count at its end. Area is the placed 
 macro area. The detailed-route row is the flow's final report, on its constraints with both corners
 and extracted parasitics; from run 15 on, the detailed-route and ECO rows are the ECO's sessions,
 which read the SPEF once for each corner (runs/run15.rst). The sign-off rows are the func mode at SS from the full sign-off runs; hold
-at FF was +1.0 ps in run 9, +7.7 ps in run 13 and +8.3 ps in run 14.
+at FF was +1.0 ps in run 9, +7.7 ps in run 13, +8.3 ps in run 14 and +3.2 ps in run 16.
 
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS         Hold    Overflow  DRC   Area (um2)
@@ -56,6 +56,7 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 16     5b3d80b      24      global route    101,693          +23.8      0           +13.9   0         --    51.3% util
 16     5b3d80b      24      detailed route  101,693          +0.35      0           +3.2    --        0     51.3% util
 16     5b3d80b      24      ECO             101,693          +10.8      0           +3.2    --        0     13 swaps
+16     5b3d80b      24      sign-off, func  --               +11.0      0           +24.0   --        --    SIGNOFF PASS
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records

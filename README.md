@@ -7,18 +7,18 @@ each fill with them, writes the result into the L1 array and answers the loads p
 also carries the texture unit's 576-bit bus through two pipeline stages. It is one flat block in
 ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) with nine SRAMs, full scan and memory BIST through a TAP.
 
-![Run 14 after the ECO: the nine SRAMs, and the pin bands on the four edges](runs/layout.png)
+![Run 16 after the ECO: the nine SRAMs, and the pin bands on the four edges](runs/layout.png)
 
-The design is **not signed off**. Run 14, built from synthesis by `make signoff` in a clean checkout, meets
-setup and hold in every mode at SS, TT and FF. The full sign-off run with `--record` on it, at
-f914041, ends SIGNOFF OPEN: 27 checks pass and electrical is open on slew at FF on one net, which
-is in signoff/pending. The `make signoff` run before it had ended SIGNOFF FAIL on that slew and on
-`record`, which then held run 13's figures (runs/run14.rst).
+The design is **signed off**: run 16, built from synthesis by `make signoff` in a clean checkout of
+b70181a, ends SIGNOFF PASS in its full sign-off run (28 checks pass, six are not applicable), and the
+project's own checks pass on its final database. The release run (`signoff run ... --release`) has
+not been made yet, so release 1.0 is not declared.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures are from run 14 (RTL 5b3d80b), built from synthesis by
-`make signoff` in a clean checkout of 9abe12c, and from the sign-off run inside it.
+The figures are from run 16, built from synthesis by `make signoff SIGNOFF_ARGS="--record -j 14"`
+in a clean checkout of b70181a (RTL 5b3d80b), and from the full sign-off run inside it, unless a
+row says otherwise.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
@@ -26,25 +26,25 @@ Unless a row says otherwise, the figures are from run 14 (RTL 5b3d80b), built fr
 | Fill sectors per kcycle, sustained | at least 1000 | 1000 | bench run `test=workload`, sign-off run |
 | Fill arrival to L1 write | at most 5 cycles | 3 cycles | bench figure `fill_latency_max`, sign-off run; the bench fails above 5 |
 | Memory BIST, idle block | under 5,000 cycles | 1,800 cycles | bench run `test=bist`, sign-off run; the bench fails on any other count |
-| Cells | about 50,000, ceiling 100,000 | 86,388 after synthesis, 96,424 placed | sign-off run |
+| Cells | about 50,000, ceiling 100,000 | 86,388 after synthesis, 96,671 placed | sign-off run |
 | MSHRs | 24 to 32 | 24 | runs/trial_synthesis.rst |
 | Die area | at most 33,200 um2 | 33,181 um2 (228.852 x 144.99 um) | sign-off run |
-| Setup at SS, func, capture, bist, tap | WNS at least 0 | +10.9 ps | sign-off run (run 13: -81.7 ps) |
-| Setup at SS in shift, and at TT and FF | WNS at least 0 | +779 ps shift, +139.9 ps TT, +187.7 ps FF | sign-off run |
-| Hold at SS, TT and FF, every mode | at least 0 | +8.3 ps at FF, +17.2 ps at TT, +21.8 ps at SS | sign-off run |
-| Slew | at most 320 ps | **344.8 ps at FF, 326.0 ps at SS** on up to 26 load pins of one net; every other pin met | sign-off run; in signoff/pending (runs/run14.rst) |
-| Clock | slew at most 60 ps at TT | 35.1 ps; skew 47.0 ps, port registers within 28.7 ps, insertion 335 ps at SS | sign-off run |
+| Setup at SS, func, capture, bist, tap | WNS at least 0 | +10.8 ps (capture and tap; +11.0 ps func and bist) | sign-off run |
+| Setup at SS in shift, and at TT and FF | WNS at least 0 | +778.9 ps shift, +164.4 ps TT, +227.2 ps FF | sign-off run |
+| Hold at SS, TT and FF, every mode | at least 0 | +3.2 ps at FF (+6.6 ps in bist), +17.0 ps at TT, +24.0 ps at SS | sign-off run |
+| Slew and capacitance | Liberty's limits (320 ps) | every pin met: worst slew 274.8 ps at SS, 261.9 ps at FF; worst load 19.7 fF of 23.04 | sign-off run |
+| Clock | slew at most 60 ps at TT | 31.4 ps; skew 46.7 ps, port registers within 29.7 ps, insertion 335 ps at SS | sign-off run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off run |
 | Coverage of lines and branches | 90% | 99.76% and 99.75% | sign-off run |
 | Gate-level bench runs | every run passes on the final netlist | 16 of 16 (fill latency and BIST count asserted) | sign-off run |
-| Utilization | 46% at the floorplan | 46% at the floorplan, 51.1% routed | sign-off run |
-| SLVT share | at most 28% of cells | 17.9% | `make own-checks` on the ECO's `6_final.odb`, inside `make signoff` |
+| Utilization | 46% at the floorplan | 46% at the floorplan, 51.3% routed | sign-off run, the flow's reports |
+| SLVT share | at most 28% of cells | 18.0% of 96,671 cells | `make own-checks` on the ECO's `6_final.odb`, inside `make signoff` |
 | Scan chains | 16, lengths within 1% | 16 of 794 or 795 flops, 0.13% apart; shift simulation of every chain passes | `make own-checks`, inside `make signoff` |
 | Four-state reset | no control output unknown after reset | passes | `make own-checks`, inside `make signoff` |
-| Routing | M2 to M7, no DRC | 0 router violations, 983,947 um of wire; DRC (the deck on 69 of 345 windows) and LVS pass | sign-off run |
-| Static IR drop | 2.4% at workload power | 2.09% VDD, 2.24% VSS at 120.1 mW | sign-off run |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | all written by `make views` from the ECO's final database (f37160f), each corner in a session of its own; `l2_req_valid` clock-to-output 547 to 801 ps slow, 318 to 441 ps fast over the model's loads | run 14 |
-| Sign-off in five modes at SS and FF | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, open: electrical (slew at FF on one net) | `signoff run --record` on run 14 at f914041 (runs/run14.rst) |
+| Routing | M2 to M7, no DRC | 0 router violations, 985,797 um of wire; DRC (the deck on 69 of 345 windows) and LVS pass | sign-off run |
+| Static IR drop | 2.4% at workload power | 2.08% VDD (14.5 mV), 2.24% VSS (15.7 mV) at 120.1 mW | sign-off run |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | all written by `make views` from the ECO's final database in 948 s, each corner in a session of its own; `l2_req_valid` clock-to-output 543 to 775 ps slow, 316 to 421 ps fast over the model's loads | `make views` on run 16 |
+| Sign-off in five modes at SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | `make signoff SIGNOFF_ARGS="--record -j 14"`, run 16 at b70181a (runs/run16.rst) |
 
 The gate-level bench runs carry the fill-latency and BIST figures to the routed netlist: the bench
 fails a fill written later than 5 cycles after it arrives, and a BIST run of other than 1,800
@@ -52,25 +52,35 @@ cycles. Timing that rests on the SRAMs is an estimate, because their models are 
 
 ## Status
 
+The figures come from run 16 at b70181a. Its layout is run 15's (47b8b93) pass for pass; run 15's
+own sign-off run was cut off with its machine (runs/run16.rst). Setup at SS, which run 13 missed by
+81.7 ps, is met after the picker's index tree, the measured layer capacitance and the setup margin
+at global route (run 14), and the ECO's threshold-voltage swaps. Run 14's slew miss at FF is closed
+by the fanout limit after global route and the SPEF read once for each corner (run 15). For
+release 1.0, the release run remains to be made at the commit that records run 16's figures.
+
 Closed: the specification and interface (doc/), the design review table, the two protocol models
 (`make model`), the RTL with 24 MSHRs and its freeze, the self-checking bench with mutants and
 coverage above their bars, the constraints of the five modes, the floorplan, grid, pin and scan
-scripts, the clock tree, routing to GDS with DRC and LVS clean, setup and hold in every mode at
-every corner, the static drop, the final ECO by threshold-voltage swaps that keeps every wire,
-the hand-off views and the integration note (doc/integration.rst).
+scripts, the clock tree, routing to GDS with DRC and LVS clean, setup, hold, slew and capacitance
+in every mode at every corner, the static drop, the final ECO by threshold-voltage swaps that keeps
+every wire and checks its own result, the hand-off views and the integration note
+(doc/integration.rst).
 
-Open, each in signoff/pending or listed here:
+Open or listed weaknesses, none of them a failed check:
 
-* Slew at FF on one net of run 14 (`net15109`, a BUFx10 driving 80 NAND2 and OA21 inputs): 344.8
-  ps against 320. The flow's sessions load both corners and read that net's fast-corner slew as
-  300.6 ps, which a session with the fast corner alone reads as 344.9 ps, so repair never saw it.
-  The ECO's swaps keep every net whole and cannot split it. The fix belongs in the flow, with slew
-  repaired on the fast corner alone, and in an ECO that can buffer and route a few nets
-  (runs/run14.rst).
-* About 3,000 of the 7,744 hold delay cells sit on SI paths between flops on one clock leaf, whose
+* About 3,000 of the 7,712 hold delay cells sit on SI paths between flops on one clock leaf, whose
   hold slack before repair lies between +12.8 and +15 ps, under the flow's one 15 ps hold margin.
-  Ordering the chains by clock leaf after the tree took the hold cells from 9,309 to 7,757
-  (runs/run14.rst).
+  Ordering the chains by clock leaf after the tree took the hold cells from 9,309 to 7,757 in run
+  14 (runs/run14.rst).
+* Hold at FF is met by +3.2 ps, on the path from `stores.stage_data[168]` through a BUFx2 and the
+  test collar's NAND2 and OAI21 to `wdata_in[40]` of staging data SRAM 2, whose 50 ps hold time
+  comes from a typical-only model (the SDC derates the SRAMs' delays, not their checks). That
+  margin is an estimate and small.
+* The flow's own final report reads the routed SPEF once with both corners loaded, and gives
+  +1.36 ps of hold at FF where the ECO's sessions, which read it once for each corner, and the
+  sign-off run give +3.2 ps (runs/run15.rst). The ECO's sessions decide; the final report's hold
+  figure is not used.
 * The static drop is taken of 0.7 V, the typical corner's supply. The same 15.7 mV would be 2.49%
   of the slow corner's 0.63 V (doc/integration.rst).
 * A refetch racing an L1 write-back of the same sector needs a system rule between L1 and L2.
@@ -83,7 +93,6 @@ Open, each in signoff/pending or listed here:
   write data, wrong read data and one operation too many each fail with the expected message.
   Idle cycles and a march stopped one operation short pass the monitor itself; the bench's cycle
   count and its comparison of operations with the expected length catch those.
-* The ECO has no check of its own that fails on a bad input; sign-off judges its result.
 
 The run history is in runs/README.rst.
 
