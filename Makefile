@@ -109,9 +109,9 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	$(MAKE) --no-print-directory signoff-early
 
-# The bench, its mutants and the lock, on four cores beside the flow's eight
+# The bench, its mutants, its coverage and the lock, on four cores beside the flow's eight
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function
 
 ci-flow:
 	$(ORFS) 3_3_place_gp

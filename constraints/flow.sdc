@@ -5,7 +5,10 @@ set pclk_period 10000
 set tck_period 40000
 source constraints/clocks.sdc
 
+# The core reset keeps its hold check, which capture mode times through the
+# reset bypass
 set clocks_asynchronous 1
+set reset_hold 1
 source constraints/interfaces.sdc
 
 # The test controls change only while the clocks run at the shift rate, so

@@ -93,16 +93,21 @@ set_input_delay 0 {*}$tap [get_ports trst_n]
 # Each reset is asserted asynchronously and released through its own
 # synchronizer, so its path is bounded by one period of its clock and has no
 # hold check. In scan the bypass makes it a tester input with the same bound.
-# In at-speed capture the tester holds the core reset in step with clk, and
-# its input delay counts from the registers' mean clock arrival like the
-# other tester inputs, so there the bound counts the capture clock's arrival
-# too. Without it the path lost the whole insertion delay (about 400 ps).
+# In at-speed capture the tester drives the core reset in step with clk, and
+# the bypass takes it straight to the registers' synchronous resets, so it is
+# timed like the other tester inputs, hold included: its input delay counts
+# from the registers' mean clock arrival, and the setup bound counts the
+# capture clock's arrival too. Without that the path lost the whole insertion
+# delay (about 400 ps). The flow's constraints keep the hold check as well
+# (reset_hold), so that placement and the tree repair it.
 if {[info exists reset_in_step] && $reset_in_step} {
   set_max_delay $clk_period -from [get_ports rst_n]
 } else {
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+  if {![info exists reset_hold] || !$reset_hold} {
+    set_false_path -hold -from [get_ports rst_n]
+  }
 }
-set_false_path -hold -from [get_ports rst_n]
 
 # The core reset also drops every ready and outgoing valid through the clear
 # of its synchronizer. The partners on those ports are in reset with us, so

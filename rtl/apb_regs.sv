@@ -79,7 +79,7 @@ module apb_regs #(
   assign word = paddr[11:2];
   assign counter_hit = (word >= ADDR_COUNTER) && (word < ADDR_COUNTER + 10'd10);
   assign mapped = (paddr[1:0] == 2'd0) && ((word <= ADDR_SNAPSHOT) || counter_hit);
-  assign write = psel && penable && pwrite && presetn_sync;
+  assign write = psel && penable && pwrite && presetn_sync && (paddr[1:0] == 2'd0);
 
   assign pready = presetn_sync;
 

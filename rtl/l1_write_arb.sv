@@ -1,6 +1,6 @@
 // L1 array write arbiter. Merged fills always take the write register, and a late store waits in
-// its own register for a cycle without a fill. When the late store has waited late_wait
-// cycles we drop l2_fill_ready for one cycle, which leaves a free slot here four
+// its own register for a cycle without a fill. When the late store has waited the LATE_WAIT
+// under which it left S2 we drop l2_fill_ready for one cycle, which leaves a free slot here four
 // cycles later, and ask again only after that slot has passed.
 module l1_write_arb #(
   parameter int NUM_MSHR = 32,
@@ -9,7 +9,7 @@ module l1_write_arb #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic [3:0]             late_wait,
+  input  logic [3:0]             window_wait,
 
   // merged fill (F3)
   input  logic                   fill_valid,
@@ -54,6 +54,7 @@ module l1_write_arb #(
     logic [1:0]             sector;
     logic [255:0]           data;
     logic [31:0]            mask;
+    logic [3:0]             wait_limit;
   } late_t;
 
   late_t late_in;
@@ -62,7 +63,7 @@ module l1_write_arb #(
   logic  push;
   logic  pop;
 
-  assign late_in = {late_index, late_line, late_sector, late_data, late_mask};
+  assign late_in = {late_index, late_line, late_sector, late_data, late_mask, window_wait};
   assign pop = late_held & ~fill_valid;
   assign late_ready = ~late_held | pop;
   assign push = late_valid & late_ready;
@@ -96,7 +97,7 @@ module l1_write_arb #(
   logic [3:0] held_wait;
   logic [2:0] slot_wait;
 
-  assign slot_request = late_held & ~pop & (held_wait >= late_wait) & (slot_wait == 3'd0);
+  assign slot_request = late_held & ~pop & (held_wait >= late_q.wait_limit) & (slot_wait == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

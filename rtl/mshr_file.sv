@@ -6,7 +6,8 @@
 // out are picked one per cycle, and in the cycle after the pick the line is compared with every
 // accepted request still in the block. If none matches, the entry retires, or returns its merged
 // sectors to idle while other sectors are still outstanding. A store takes a merged sector for a late
-// store only while its L1 write can land inside the hold, and otherwise requests the sector again.
+// store only while its L1 write can land inside the hold, and otherwise requests the sector again,
+// but not while a late store of its line still waits for the L1 port.
 module mshr_file #(
   parameter int NUM_MSHR = 32,
   localparam int INDEX_WIDTH = $clog2(NUM_MSHR)
@@ -36,6 +37,7 @@ module mshr_file #(
   output logic                   store_sector_idle,
   output logic                   store_sector_requested,
   output logic                   store_sector_staged,
+  output logic                   store_sector_blocked,
   output logic                   store_alloc,
   output logic                   store_join,
   input  logic                   store_request,
@@ -73,6 +75,7 @@ module mshr_file #(
   input  logic                   touch_valid,
   input  logic [INDEX_WIDTH-1:0] touch_index,
   input  logic [NUM_MSHR-1:0]    late_busy,
+  output logic [3:0]             window_wait,
 
   // miss request line
   input  logic [INDEX_WIDTH-1:0] request_read_index,
@@ -198,6 +201,7 @@ module mshr_file #(
   logic [3:0] store_entry_staged;
   logic [3:0] store_entry_kept;
   logic       store_entry_window;
+  logic       store_entry_late;
   logic [7:0] load_entry_state;
   logic [3:0] load_entry_renewed;
   logic [1:0] store_state;
@@ -208,6 +212,7 @@ module mshr_file #(
     store_entry_staged = '0;
     store_entry_kept = '0;
     store_entry_window = 1'b0;
+    store_entry_late = 1'b0;
     load_entry_state = '0;
     load_entry_renewed = '0;
     for (int i = 0; i < NUM_MSHR; i++) begin
@@ -215,15 +220,21 @@ module mshr_file #(
       store_entry_staged = store_entry_staged | (entry_staged[4*i +: 4] & {4{store_wait_select[i]}});
       store_entry_kept = store_entry_kept | (entry_kept[4*i +: 4] & {4{store_wait_select[i]}});
       store_entry_window = store_entry_window | (entry_window[i] & store_wait_select[i]);
+      store_entry_late = store_entry_late | (late_busy[i] & store_wait_select[i]);
       load_entry_state = load_entry_state | (entry_state[8*i +: 8] & {8{load_wait_select[i]}});
       load_entry_renewed = load_entry_renewed | (entry_renewed[4*i +: 4] & {4{load_wait_select[i]}});
     end
   end
 
   // A merged sector whose late write could land after L1 may have dropped it counts as idle for a
-  // store, so the store requests it again and is staged.
+  // store, so the store requests it again and is staged. While a late store of the line waits, the
+  // store waits in S2 instead, because its fill would reach L1 ahead of that older store.
+  logic store_renew;
+
   assign store_state = store_entry_state[2*store_wait_sector +: 2];
-  assign store_sector_idle = (store_state == IDLE) | ((store_state == MERGED) & ~(store_entry_window & store_entry_kept[store_wait_sector]));
+  assign store_renew = (store_state == MERGED) & ~(store_entry_window & store_entry_kept[store_wait_sector]);
+  assign store_sector_idle = (store_state == IDLE) | (store_renew & ~store_entry_late);
+  assign store_sector_blocked = store_renew & store_entry_late;
   assign store_sector_requested = store_state == REQUESTED;
   assign store_sector_staged = store_entry_staged[store_wait_sector];
   assign load_state = load_entry_state[2*load_wait_sector +: 2];
@@ -408,11 +419,16 @@ module mshr_file #(
   // The hold counts down the cycles left until RETIRE_HOLD have passed since the line's last L1
   // write, which lands in the cycle after its touch. A waiting late store does not reload it but
   // keeps the entry from retiring. The window flag is set while at least late_reach cycles are left.
+  // The flags seen in a cycle were set with window_wait, which a late store takes along for its wait,
+  // so a new LATE_WAIT never lengthens the wait of a store that decided under the old one.
   logic [4:0] late_reach;
+  logic [3:0] reach_wait;
   logic       touch_window;
 
   always_ff @(posedge clk) begin
     late_reach <= 5'(late_wait) + LATE_LANDING;
+    reach_wait <= late_wait;
+    window_wait <= reach_wait;
   end
 
   assign touch_window = retire_hold >= 8'(late_reach);

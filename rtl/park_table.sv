@@ -159,7 +159,8 @@ module park_table #(
   assign ram_write_data = park_record;
 
   // A park write that has lost the port to wakeups for park_age cycles in a row stops the
-  // picker for one cycle, so it waits at most park_age + 1 cycles.
+  // picker for one cycle, so it waits at most park_age + 1 cycles. In the stopped cycle the read
+  // of the last pick still holds the port, and that loss must not stop the picker again.
   logic       park_blocked;
   logic [3:0] park_wait_next;
 
@@ -172,7 +173,7 @@ module park_table #(
       pick_hold_q <= 1'b0;
     end else begin
       park_wait_q <= park_wait_next;
-      pick_hold_q <= park_blocked & (park_wait_next >= park_age);
+      pick_hold_q <= park_blocked & (park_wait_next >= park_age) & ~pick_hold_q;
     end
   end
 

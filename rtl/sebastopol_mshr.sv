@@ -220,6 +220,7 @@ module sebastopol_mshr #(
   logic                   store_sector_idle;
   logic                   store_sector_requested;
   logic                   store_sector_staged;
+  logic                   store_sector_blocked;
   logic                   store_alloc;
   logic                   store_join;
   logic                   store_request;
@@ -291,6 +292,7 @@ module sebastopol_mshr #(
   logic                   touch_valid;
   logic [INDEX_WIDTH-1:0] touch_index;
   logic [NUM_MSHR-1:0]    late_busy;
+  logic [3:0]             window_wait;
   logic                   late_idle_next;
   logic [INDEX_WIDTH-1:0] request_read_index;
   logic [40:0]            request_read_line;
@@ -348,6 +350,7 @@ module sebastopol_mshr #(
     .sector_idle(store_sector_idle),
     .sector_requested(store_sector_requested),
     .sector_staged(store_sector_staged),
+    .sector_blocked(store_sector_blocked),
     .alloc(store_alloc),
     .join_alloc(store_join),
     .alloc_index(alloc_index),
@@ -436,6 +439,7 @@ module sebastopol_mshr #(
     .store_sector_idle(store_sector_idle),
     .store_sector_requested(store_sector_requested),
     .store_sector_staged(store_sector_staged),
+    .store_sector_blocked(store_sector_blocked),
     .store_alloc(store_alloc),
     .store_join(store_join),
     .store_request(store_request),
@@ -466,6 +470,7 @@ module sebastopol_mshr #(
     .touch_valid(touch_valid),
     .touch_index(touch_index),
     .late_busy(late_busy),
+    .window_wait(window_wait),
     .request_read_index(request_read_index),
     .request_read_line(request_read_line),
     .inflight_valid({load_inflight_valid, store_inflight_valid}),
@@ -585,7 +590,7 @@ module sebastopol_mshr #(
     .clk(clk),
     .rst_n(rst_n_sync),
     .scan_en(scan_en),
-    .late_wait(late_wait),
+    .window_wait(window_wait),
     .fill_valid(update_valid),
     .fill_index(update_id),
     .fill_line(update_line),

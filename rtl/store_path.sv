@@ -3,7 +3,8 @@
 // there (S1), and in S2 allocates or joins an MSHR, requests an idle sector and writes the staging
 // SRAMs under its byte mask. A store whose sector is already closed, or merged recently enough
 // for its L1 write to land inside the line's hold, leaves S2 for the late-store queue of the L1
-// write arbiter instead. The MSHR file shows an older merged sector as idle. The sector state is
+// write arbiter instead. The MSHR file shows an older merged sector as idle, or as blocked while
+// a late store of its line waits, and a blocked store stays in S2. The sector state is
 // read in S2, so a store staged in the F1 cycle of its sector's fill is the only one the fill must
 // forward.
 module store_path #(
@@ -37,6 +38,7 @@ module store_path #(
   input  logic                   sector_idle,
   input  logic                   sector_requested,
   input  logic                   sector_staged,
+  input  logic                   sector_blocked,
   input  logic                   alloc,
   input  logic                   join_alloc,
   input  logic [INDEX_WIDTH-1:0] alloc_index,
@@ -161,7 +163,7 @@ module store_path #(
 
   assign stage_valid = s2_valid & (alloc | (s2_hit & (sector_idle | sector_requested)));
   assign request_valid = s2_valid & (alloc | (s2_hit & sector_idle));
-  assign late_valid = s2_valid & s2_hit & ~sector_idle & ~sector_requested;
+  assign late_valid = s2_valid & s2_hit & ~sector_idle & ~sector_requested & ~sector_blocked;
   assign s2_done = stage_valid | (late_valid & late_ready);
   assign request_index = alloc ? alloc_index : s2_index;
   assign first_store = alloc | sector_idle | ~sector_staged;
