@@ -12,9 +12,10 @@ review. Row R4a is the review of the port added for R4.
 
 The testbench runs named below are the seven runs of the bench check
 (workload, random with seeds 1 and 2, resets, limits, bist and review), and
-all seven pass on the current RTL. No layout run has been recorded yet, so
-every cover that needs placed or routed timing, power or IR drop is still
-open, and the table says so.
+all seven pass on the current RTL. Covers that need routed timing, power, IR
+drop or the project's own checks name run 16, the run that signs the design
+off. Its full sign-off run ends SIGNOFF PASS, and ``make own-checks`` passes
+inside its ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -68,11 +69,13 @@ open, and the table says so.
      - serious
      - None possible within the requirements, which fix these macros as
        single-port. Parking and wakeup share the port, stores and fills keep
-       one per cycle, and load misses sustain 0.5 per cycle, as stated.
+       one per cycle, and load misses sustain at least one load every two
+       cycles, plus one cycle for each load that allocates an MSHR, as
+       stated.
      - Accepted
      - Workload run, 1,000 store and 1,000 fill sectors per 1,000 cycles
        with loads waking. No run measures the rate of loads that all park
-       and wake, so the stated 0.5 per cycle has no test.
+       and wake, so the stated load rate has no test.
    * - O5
      - A parked load returns the bytes of a younger store of the same thread.
      - moderate
@@ -116,22 +119,21 @@ open, and the table says so.
      - Fixed
      - Review run, ``rst_n`` alone and ``trst_n`` alone after a run start
        nothing and the next access is taken, and a run goes on through
-       ``trst_n``. Resets run, ``trst_n`` alone in traffic. The four-state
-       reset simulation has no entry in the run records yet.
+       ``trst_n``. Resets run, ``trst_n`` alone in traffic. In run 16 the
+       four-state reset simulation (``xprop_reset``) passes in ``make
+       own-checks`` inside ``make signoff``.
    * - B1
      - Static IR drop was not shown to meet 3% at about 3 W/mm\ :sup:`2`
        with each rail's bumps 71 um apart.
      - serious
      - The specification states the power estimate and bump assumption.
        The die origin is placed on the bump grid with bumps over the hot
-       areas, each bump is a set of source points on wide M9 straps, and the
-       drop is tracked from the first grid against 2.4%.
-     - Open
-     - Full sign-off run of run 9's routed database: 4.45% on VDD and 5.02%
-       on VSS against 2.4%, worst at the staging and mask SRAMs. Cells next
-       to a bump already drop about 9 mV, and cells between bumps up to
-       25 mV, so the stack from M9 down and the M8/M9 mesh both need more
-       metal. The grid is redesigned in the next run (runs/first_pass.rst).
+       areas, each bump is a set of source points on the M9 straps, and M8
+       and M9 carry 2 um pairs, eight to the bump pitch. Sign-off holds the
+       drop to 2.4% at the workload's power.
+     - Fixed
+     - Run 16's full sign-off run, static drop 2.08% on VDD (14.5 mV) and
+       2.24% on VSS (15.7 mV) at 120.1 mW, against 2.4%.
    * - B2
      - Compare and pick in one wakeup cycle take about 1,030 ps against
        915 ps.
@@ -139,9 +141,10 @@ open, and the table says so.
      - The compare sets ready flops in F3. The picker works from them in the
        next cycle (about 600 ps) and registers the index. A load parking in
        F3 is bypassed into its ready flop.
-     - Built, timing open
-     - Placed slow-corner timing of the picker loop, not run yet. The
-       pipeline model includes the split.
+     - Fixed
+     - Run 16's full sign-off run, setup met in every mode at SS (worst
+       +10.8 ps), the picker loop included. The pipeline model includes the
+       split.
    * - B3
      - ``lsu_ld_ready`` from a flop cannot stall a park write that loses the
        port, wakeups can starve parking, and fills can starve late stores.
@@ -161,17 +164,20 @@ open, and the table says so.
      - moderate
      - The specification derives logic time and the port figures from the
        Liberty values. No clock gate takes its enable from a port.
-     - Built, timing open
-     - Placed timing at the port registers, not run yet.
+     - Fixed
+     - Run 16's full sign-off run, port budgets and setup met in every mode
+       at SS, with the port registers' clock arrivals within 29.7 ps of one
+       another against the 30 ps that the figures allow.
    * - B5
      - 606 store and load pins do not fit the middle third of the north edge
        on M7.
      - moderate
      - They spread over the middle half (742 slots). The writeback lanes stay
        on M5.
-     - Built, check open
+     - Fixed
      - ``make check-floorplan`` in the CI flow holds pin sides and layers.
-       No placed run is recorded yet.
+       In run 16 the floorplan check passes on the final database inside
+       ``make signoff``.
    * - R1
      - A miss accepted into a skid or port register waits there (parking
        full or S2 waiting for an MSHR) while its MSHR retires. It then
@@ -282,33 +288,18 @@ open, and the table says so.
        input, and with their clock pins on register leaves the collar paths
        missed hold by up to 91 ps, which took over 10,000 delay buffers.
      - moderate
-     - Open. Clocking each SRAM from two tree levels above its leaf made it
-       worse (-113 ps), because the wire from the upper buffer outweighed
-       the level it saved. With the HB delay cells freed, hold repair
-       meets hold (run 9: 9,939 HB4 cells, a tenth of the instances). One
-       such cell sits on each collar's shared net behind the NOR that both
-       the BIST data and the BIST select pass, and the late select then
-       missed setup by 93.6 ps in capture and tap after the tree. Repair
-       after global routing met that path (+1.4 ps), and in the routed
-       sign-off run the worst path of capture and tap is func's (-63.3 ps,
-       the parked-load counters). A count on run 9's final database
-       (``scripts/hold_cells.py``, each hold cell followed to its load)
-       corrects the picture: of 11,566 hold cells, 888 feed SRAM inputs,
-       8,100 feed the scan inputs of flops, 2,399 other logic and 179 flop
-       data pins. A
-       scan path runs from one flop's output straight to the next one's
-       scan input, so where the two sit on different branches of the tree
-       it has only a few ps of hold slack at FF (+2 ps on one such path
-       without a hold cell in run 9's sign-off run), and the flow's 15 ps
-       hold margin gives most of them one HB4 cell. Next: less of that
-       margin on the scan paths, which the flow's repair, with one margin
-       for every path, does not offer. From run 12 each SRAM has a clock
-       buffer of its own beside its pins, driven from the net above the
-       nearest register leaf. That took the hold cells at SRAM inputs from
-       894 (run 11) to 681, and the typical-corner clock slew of the leaf
-       that had carried the pins from 59.9 to under 30 ps before routing.
-     - Open
-     - runs/clock_tree.rst, runs/first_pass.rst.
+     - Each SRAM has a clock buffer of its own beside its pins, driven from
+       the net above the nearest register leaf, and hold repair uses the HB
+       delay cells. Clocking each SRAM from two tree levels above its leaf
+       made hold worse. The scan chains are ordered again by clock leaf
+       after the tree, so that most scan paths stay on one leaf. About 3,000
+       hold cells remain on scan paths between flops of one leaf whose slack
+       lies just under the flow's one 15 ps hold margin, because the flow's
+       repair takes one margin for every path.
+     - Fixed, hold cells listed
+     - Run 16's full sign-off run, hold met in every mode at SS, TT and FF
+       (worst +3.2 ps at FF) with 7,712 HB cells. runs/clock_tree.rst,
+       runs/first_pass.rst, runs/run14.rst.
    * - T1
      - Found by the clock tree of run 8. The worst setup paths (30 to 37 ps
        short) ended in ``l2_req_line`` and the picker's ``after_last``
@@ -322,4 +313,4 @@ open, and the table says so.
        one more request waits when L2 stalls.
      - Fixed
      - Bench: all runs pass, with ``l2_req_ready`` random in the random runs.
-       The timing result is in the run records.
+       Run 16's full sign-off run, setup met in every mode at SS.

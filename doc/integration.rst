@@ -135,7 +135,10 @@ holds the register limits.
   write to any sector of that line. After a last write in cycle w it may drop the line from
   cycle w + ``RETIRE_HOLD`` + 1. ``RETIRE_HOLD`` (APB 0x004) resets to 64, and writes below 32
   are clamped to 32. When it is changed, L1 keeps to the largest value in force since the write,
-  and an L1 that keeps every line 256 cycles meets every setting.
+  and an L1 that keeps every line 256 cycles meets every setting. The block takes a written
+  ``RETIRE_HOLD`` up to 16 ``pclk`` cycles after the write, and no port tells L1 when. From an
+  APB write of ``RETIRE_HOLD`` until ``STATUS[0]`` reads 0 after it, both the old and the new
+  value are in force.
 * L1 takes every write. A fill write (``l1_wr_fill`` = 1) to a sector that L1 still holds
   writes only the bytes under ``l1_wr_dirty``, and to a sector it does not hold all bytes.
 * Software writes ``MSHR_LIMIT`` (APB 0x008, reset 24) with 5 or more. Writes of 0 to 4 are
@@ -202,9 +205,10 @@ Memory BIST
 
 The BIST engine runs March C- on all nine SRAMs at once, then a mask element on the five
 register files (1,792 operation cycles). It is started and read through the TAP, which follows
-IEEE 1149.1 with a 4-bit instruction register. TDI and TMS are sampled on the rising edge of
-``tck`` (40 ns), TDO changes on the falling edge, and data registers shift least significant bit
-first.
+IEEE 1149.1 in its state machine, its 4-bit instruction register, BYPASS and IDCODE. It has no
+boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not provided. TDI and TMS are sampled
+on the rising edge of ``tck`` (40 ns), TDO changes on the falling edge, and data registers shift
+least significant bit first.
 
 ============  ==============  ======  ===================================================
 IR            Instruction     Length  Data register
@@ -222,7 +226,7 @@ Bits     MBIST_STATUS
 [1]      Fail
 [10:2]   Failing macros: bits 2 to 5 staging data 0 to 3, bit 6 staging mask, bits 7
          to 10 parked loads 0 to 3
-[11]     Running
+[11]     Running, from the synchronized start request (drain included) until Done
 [27:12]  Core cycles from the synchronized request to done
 [28]     Aborted by a core reset
 =======  ============================================================================
@@ -244,11 +248,14 @@ its BIST run on the final netlist passes with 1,800 cycles on an idle block.
    names each failing macro in [10:2].
 7. The TAP drops the request by itself once it sees the acknowledge that comes with Done, and
    the core then reopens its ports.
-   The status stays readable until the next start, and another run starts from step 2.
+   The status stays readable until the next start or the next core reset, and another run
+   starts from step 2.
 
 A core reset during a run ends it. The core leaves reset with the request still high, runs
-nothing and reports Done with Fail and Aborted set, an empty map and a count of 0
-(``0x10000003``). The TAP then drops the request, and the next start runs a full test. A
-``trst_n`` alone drops the request, and the run in progress completes with its status readable.
-Neither reset alone starts a run. The SRAM contents are undefined after a run, which is harmless
-because the block qualifies every row it reads with state held in flops.
+nothing, leaves the LSU ports and the fill port open, and reports Done with Fail and Aborted set,
+an empty map and a count of 0 (``0x10000003``). The TAP then drops the request, and the next
+start runs a full test. A core reset alone at any other time loses a finished run's status, and
+MBIST_STATUS then reads 0 until the next run. A ``trst_n`` alone drops the request, and the run
+in progress completes with its status readable. Test-Logic-Reset reached through TMS does not
+drop the request. Neither reset alone starts a run. The SRAM contents are undefined after a run,
+which is harmless because the block qualifies every row it reads with state held in flops.

@@ -210,7 +210,8 @@ Stores
 ======
 
 A store writes the bytes of its mask into its sector. The block takes one
-store per cycle, sustained, as long as MSHRs are free.
+store per cycle, sustained, as long as MSHRs are free, and loses a cycle when
+a store and a load need a new MSHR at once (see Backpressure).
 
 For every accepted store the masked bytes reach the L1 array exactly once.
 They go either into a merged fill of the sector or, when the store comes too
@@ -232,18 +233,21 @@ The store's lookup decides what happens:
   Retirement and the L1 line).
 
 A store with mask 0 behaves like any other store and only allocates or
-requests. An MSHR is allocated only while fewer than ``MSHR_LIMIT`` are in
-use, so no index at or above ``MSHR_LIMIT`` is ever allocated from an idle
-block. A store that needs a new MSHR when none may be allocated waits inside
-the block, and ``lsu_st_ready`` falls once the stores behind it fill the
-skid.
+requests. A late store with mask 0 still takes an ``l1_wr_*`` cycle, with
+byte enable and dirty 0. An MSHR is allocated only while fewer than
+``MSHR_LIMIT`` are in use, so no index at or above ``MSHR_LIMIT`` is ever
+allocated from an idle block. A store that needs a new MSHR when none may be
+allocated waits inside the block, and ``lsu_st_ready`` falls once the stores
+behind it fill the skid.
 
 ``lsu_st_idle`` is high in cycle n only when every store accepted at edge n
 or earlier has been written into staging or presented on ``l1_wr_*``, and
 every sector that a store has requested again has had its fill presented on
 ``l1_wr_*``. A store accepted at edge n makes it low in cycle n. A store
 that is staged at once writes staging at edge n+2, and ``lsu_st_idle`` is
-high again in cycle n+2 if nothing else is pending.
+high again in cycle n+2 if nothing else is pending. After a late store, or
+after the fill of a sector that a store requested again, it is high again in
+the cycle after that write is on ``l1_wr_*``, if nothing else is pending.
 
 Example. A store accepted at edge 20 is in S2 in cycle 21 and writes staging
 at edge 22. With no other store in the block, ``lsu_st_idle`` is low in
@@ -257,7 +261,7 @@ A load reads one to four bytes per valid lane from one sector. It parks in
 one of 128 entries until its sector has been merged, and is then answered.
 
 * Line without an MSHR: an MSHR is allocated as for a store, the sector is
-  requested and the load parks.
+  requested and the load parks in the next cycle.
 * Sector idle: it is requested and the load parks.
 * Sector requested or closed: the load parks.
 * Sector merged, or requested again by a store and not yet merged again:
@@ -285,8 +289,11 @@ Eviction).
 
 Every accepted load gets exactly one response. Responses leave in any order,
 and wakeups take the writeback port before replays. Parking and wakeup share
-one access per cycle to the parked-load memories, so loads that all park and
-wake sustain at least one load every two cycles.
+one access per cycle to the parked-load memories, and a load that allocates
+an MSHR spends one more cycle in L2. Loads that all park and wake therefore
+sustain at least one load every two cycles, plus one cycle for each load that
+allocates an MSHR. When every eighth load allocates, for example, eight loads
+take at most 17 cycles.
 
 Backpressure
 ============
@@ -295,10 +302,23 @@ Each of the two LSU ports has a port register and a one-entry skid, and its
 ready falls once the skid is full. That happens when the pipeline behind it
 stalls:
 
-* a store in S2 or a load in L2 waits for an MSHR
+* a store in S2 or a load in L2 waits for an MSHR, or for one cycle when the
+  other path takes the cycle's allocation, also when it then joins it
+* a load that allocates an MSHR spends one more cycle in L2
 * a late store waits for the late-store register
 * a load waits for a free parked entry, for the parked-load port, or for
   the writeback register to send its replay.
+
+Only one MSHR is allocated per cycle, and when both paths need one they take
+turns.
+
+Example. A store and a load to one new line are accepted at edge n, and the
+allocation turn is the load's. The store joins the load's MSHR and is staged
+a cycle later. A store to another sector of that line, accepted at edge n+1,
+then sends its request in cycle n+6 (not n+5), and ``lsu_st_idle`` is high
+from cycle n+4 (not n+3). In the same way, a load of a merged sector
+accepted at edge n, one edge after a load that allocates, replays in cycle
+n+3 instead of n+2.
 
 Both readys also fall from a BIST start until the start request has fallen
 again (see BIST access), and while a line that is due to retire is held
@@ -313,17 +333,18 @@ Latency
 The figures below hold when nothing stalls. They are given to help read
 waveforms, and the order of responses stays free.
 
-=================================================== ===================================
-Event                                               Cycle
-=================================================== ===================================
-Store accepted at edge n writes staging             at edge n+2
-``lsu_st_idle`` after that store                    low in cycle n, high from cycle n+2
-Its sector's request appears on ``l2_req_*``        cycle n+4
-Fill accepted at edge m appears on ``l1_wr_*``      cycle m+3 (limit m+5)
-A load woken by that fill appears on ``lsu_wb_*``   cycle m+6
-Load accepted at edge n on a merged sector replays  cycle n+2
-Late store leaving S2 in cycle s on ``l1_wr_*``     by cycle s + ``LATE_WAIT`` + 6
-=================================================== ===================================
+============================================================== ===================================
+Event                                                          Cycle
+============================================================== ===================================
+Store accepted at edge n writes staging                        at edge n+2
+``lsu_st_idle`` after that store                               low in cycle n, high from cycle n+2
+Request for the sector of a store or a load accepted at edge n on ``l2_req_*`` in cycle n+4
+Fill accepted at edge m appears on ``l1_wr_*``                 cycle m+3 (limit m+5)
+A load woken by that fill appears on ``lsu_wb_*``              cycle m+6
+Load accepted at edge n on a merged sector replays             cycle n+2
+Late store leaving S2 in cycle s, L1 port free                 on ``l1_wr_*`` in cycle s+2
+Late store leaving S2 in cycle s on ``l1_wr_*``                by cycle s + ``LATE_WAIT`` + 6
+============================================================== ===================================
 
 Misses to L2
 ============
@@ -426,8 +447,10 @@ Rules for the LSU and L1
   since the last ``l1_wr`` write to any sector of that line. After a last
   write in cycle w it may drop the line from cycle w + ``RETIRE_HOLD`` + 1
   on. When ``RETIRE_HOLD`` is changed, L1 keeps to the largest value in force
-  since that write. An L1 that keeps every line written in cycle w until
-  cycle w + 256 meets this for every setting.
+  since that write. From an APB write of ``RETIRE_HOLD`` until ``STATUS[0]``
+  reads 0 after it, both the old and the new value are in force. An L1 that
+  keeps every line written in cycle w until cycle w + 256 meets this for
+  every setting.
 * A fill write (``l1_wr_fill`` = 1) to a sector that L1 still holds valid
   writes only the bytes under ``l1_wr_dirty``. To a sector it does not hold,
   it writes all bytes. A late store writes the bytes under ``l1_wr_byte_en``
@@ -554,7 +577,8 @@ Other meetings
    * - Store and load on the same new line in one cycle
      - They share one MSHR. A request waiting for an MSHR compares with every
        line and with the allocation of the cycle, and merges when its line has
-       appeared.
+       appeared. The one that does not allocate joins and acts a cycle later
+       (see Backpressure).
    * - Two requests for one requested sector
      - One L2 request, one fill, one L1 write of the merged sector.
    * - Store to a merged sector late in the hold
@@ -592,19 +616,24 @@ after that waits for ready and is then taken normally.
 =========== ============================================================================================
 Reset alone What happens
 =========== ============================================================================================
-``rst_n``   All core state is lost: MSHRs, staged data, parked loads, pipelines, counters and the
-            BIST engine. The LSU and L2 ports that face the block must be reset with it, because
-            both sides forget outstanding requests. ``lsu_st_idle`` is high from the first ``clk``
-            edge in reset. The core uses the reset values of the limits until the next limits
-            transfer lands. APB keeps working and the counters read 0 after the next snapshot.
-            The TAP keeps working, and a BIST run in progress is reported as aborted (see BIST
-            access).
-``presetn`` The APB registers return to their reset values, ``apb_pready`` is low until release,
-            and the reset values reach the core with the next limits transfer. An APB transfer begun
-            during the reset waits and completes after release. Core traffic is not disturbed.
-``trst_n``  The TAP returns to Test-Logic-Reset with IDCODE selected, and the BIST start request
-            falls at once. A BIST run in progress finishes and its status stays readable.
+``rst_n``   All core state is lost: MSHRs, staged data, parked loads, pipelines, counters and the BIST
+            engine. The LSU and L2 ports that face the block must be reset with it, because both sides
+            forget outstanding requests. ``lsu_st_idle`` is high from the first ``clk`` edge in reset.
+            The core uses the reset values of the limits until the next limits transfer lands. APB keeps
+            working and the counters read 0 after the next snapshot. The TAP keeps working, and a BIST
+            run in progress is reported as aborted (see BIST access). A finished run's status is lost.
+            MBIST_STATUS reads 0 until the next run, or shows the aborted run if the start request is
+            still high.
+``presetn`` The APB registers return to their reset values, ``apb_pready`` is low until release, and the
+            reset values reach the core with the next limits transfer. An APB transfer begun during the
+            reset waits and completes after release. Core traffic is not disturbed.
+``trst_n``  The TAP returns to Test-Logic-Reset with IDCODE selected, and the BIST start request falls
+            at once. A BIST run in progress finishes and its status stays readable.
 =========== ============================================================================================
+
+The limits transfer repeats by itself, so after ``rst_n`` or ``presetn``
+alone the core holds the APB registers' values (after ``presetn``, the reset
+values) again within 16 ``pclk`` cycles of the release, with no write.
 
 The texture pipeline has no reset and keeps passing the bus through during
 any reset. ``tex_out`` follows ``tex_in`` two cycles later from power-up on,
@@ -618,20 +647,25 @@ The registers sit on APB at the byte offsets below. An address with bits
 ``apb_pslverr`` = 1, and writes there have no effect. Writes to read-only
 registers are ignored without an error. Bits outside a field read 0.
 
-========== ================ ====== ============ ============================================================
-Offset     Name             Access Reset        Meaning
-========== ================ ====== ============ ============================================================
-``0x000``  ``ID``           RO     0x5EB0_0118  [31:16] part 0x5EB0, [15:8] version 1, [7:0] ``NUM_MSHR``
-``0x004``  ``RETIRE_HOLD``  RW     64           [7:0] cycles after a line's last L1 write before it retires
-``0x008``  ``MSHR_LIMIT``   RW     24           [5:0] most MSHRs in use at once
-``0x00C``  ``LATE_WAIT``    RW     4            [3:0] cycles a late store waits before it takes a fill slot
-``0x010``  ``PARK_AGE``     RW     4            [3:0] cycles a park write waits behind wakeups
-``0x014``  ``STATUS``       RO     1            [0] limits transfer busy, [1] snapshot busy
-``0x018``  ``SNAPSHOT``     WO     0            Writing 1 to [0] copies every counter into its snapshot
-``0x100``  counters         RO     0            Ten snapshot values at ``0x100 + 4k``, see below
-========== ================ ====== ============ ============================================================
+========= =============== ====== ========================== ================================================================
+Offset    Name            Access Reset                      Meaning
+========= =============== ====== ========================== ================================================================
+``0x000`` ``ID``          RO     0x5EB0_0100 + ``NUM_MSHR`` [31:16] part 0x5EB0, [15:8] version 1, [7:0] ``NUM_MSHR``
+``0x004`` ``RETIRE_HOLD`` RW     64                         [7:0] cycles after a line's last L1 write before it retires
+``0x008`` ``MSHR_LIMIT``  RW     ``NUM_MSHR``               [5:0] most MSHRs in use at once
+``0x00C`` ``LATE_WAIT``   RW     4                          [3:0] cycles a late store waits before it takes a fill slot
+``0x010`` ``PARK_AGE``    RW     4                          [3:0] cycles a park write waits behind wakeups
+``0x014`` ``STATUS``      RO     1                          [0] limits transfer busy, [1] snapshot busy
+``0x018`` ``SNAPSHOT``    WO     0                          Writing 1 to [0] copies every counter into its snapshot, reads 0
+``0x100`` counters        RO     0                          Ten snapshot values at ``0x100 + 4k``, see below
+========= =============== ====== ========================== ================================================================
 
-Writes are clamped and read back as clamped:
+``NUM_MSHR`` is 24 as built (24 to 32 are accepted), so ``ID`` reads
+0x5EB0_0118 and ``MSHR_LIMIT`` resets to 24.
+
+Only a field's bits are written, and the clamp applies to the field (0x100
+written to ``RETIRE_HOLD`` reads back 32). Writes are clamped and read back
+as clamped:
 
 ============== ============================ ===========================
 Register       Written value                Stored and read back
@@ -647,9 +681,10 @@ The minimum of 32 for ``RETIRE_HOLD`` covers the longest late-store reach
 (``LATE_WAIT`` of 15 and 6 cycles more) and is well above ``LSU_DEPTH``. A
 limit written on APB reaches the core within 16 ``pclk`` cycles, and
 ``STATUS[0]`` is high until every value written, or after ``presetn`` every
-reset value, has reached the core. Lowering ``MSHR_LIMIT``
-below the number in use frees nothing. It only stops new allocations until
-enough have retired.
+reset value, has reached the core. The transfer repeats by itself, so a
+reset of either side alone needs no write (see Reset at the ports). Lowering
+``MSHR_LIMIT`` below the number in use frees nothing. It only stops new
+allocations until enough have retired.
 
 ``MSHR_LIMIT`` is clamped to 5 or more, since smaller values could stop the
 block. The skids and port registers of the two LSU ports hold up to four
@@ -689,11 +724,14 @@ Example. To read the store count, write 1 to 0x018, read 0x014 until bit 1 is
 TAP
 ===
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDI and TMS
-are sampled on the rising edge of ``tck`` and TDO changes on the falling
-edge, and TDO is 0 outside Shift-IR and Shift-DR. Test-Logic-Reset selects
-IDCODE, and Capture-IR loads ``0001``. Data registers shift least significant
-bit first.
+The TAP follows IEEE 1149.1 in its state machine, its 4-bit instruction
+register, BYPASS and IDCODE. As an embedded block's TAP it has no
+boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not provided, and
+the IDCODE manufacturer field is 0, not a JEP106 code. TDI and TMS are
+sampled on the rising edge of ``tck`` and TDO changes on the falling edge,
+and TDO is 0 outside Shift-IR and Shift-DR. Test-Logic-Reset selects IDCODE,
+and Capture-IR loads ``0001``. Data registers shift least significant bit
+first.
 
 ========== =============== ====== ===============================================================
 IR         Instruction     Length Data register
@@ -706,17 +744,17 @@ IR         Instruction     Length Data register
 others     BYPASS          1      Bypass
 ========== =============== ====== ===============================================================
 
-======= ==================================================================
+======= ==========================================================================
 Bits    MBIST_STATUS
-======= ==================================================================
+======= ==========================================================================
 [0]     Done
 [1]     Fail
 [10:2]  Failing macros, bit ``2+k`` for macro ``k``
-[11]    Running
+[11]    Running, from the synchronized start request (drain included) until Done
 [27:12] Core cycles from the synchronized start request to done
 [28]    Aborted by a core reset
 [31:29] 0
-======= ==================================================================
+======= ==========================================================================
 
 Bits [10:1] and [28:12] read 0 while Done is 0.
 
@@ -743,21 +781,24 @@ BIST access
    and shift the status until Done is 1. Pass is Done = 1 and Fail = 0.
 6. The TAP drops the request by itself when it sees Done, and the core then
    returns to normal operation with all three readys high. The status stays
-   readable until the next start.
+   readable until the next start or the next core reset.
 
 The run takes 1,800 core cycles from the synchronized request to done when
 the block is idle at the start, against a limit of 5,000. Under traffic the
 drain adds the time to finish the outstanding misses (about 1,900 cycles in
 the testbench's run). The idle run is about 42 ``tck`` cycles. The first
 status read after the request captures about 13 ``tck`` cycles after it, so
-on an idle block the second read normally sees Done. Writing MBIST_CTRL = 1 again starts
-another run. The macro contents are undefined afterwards, which is harmless
-because the block qualifies every row it reads with state held in flops.
+on an idle block the second read normally sees Done. Writing MBIST_CTRL = 1
+again starts another run. The macro contents are undefined afterwards, which
+is harmless because the block qualifies every row it reads with state held
+in flops.
 
-A reset of either side alone starts nothing. After a ``trst_n`` alone the
-run in progress completes and the core waits for the request to be low
-before it can start again. When ``rst_n`` is asserted during a run, the core
-leaves reset, sees the request still high, runs nothing and reports Done
+A reset of either side alone starts nothing. Test-Logic-Reset reached
+through TMS does not drop the start request, but ``trst_n`` does. After a
+``trst_n`` alone the run in progress completes and the core waits for the
+request to be low before it can start again. When ``rst_n`` is asserted
+during a run, the core leaves reset and sees the request still high. It runs
+nothing and leaves the LSU ports and the fill port open, and it reports Done
 with Fail and Aborted set, no failing macro and a cycle count of 0
 (MBIST_STATUS reads ``0x10000003``). The TAP then drops the request, and a
 new write of MBIST_CTRL = 1 starts a new run.

@@ -31,8 +31,10 @@ Operation
 
 Stores and fills each run at one sector per cycle, sustained, which is
 32 bytes at 1.06 GHz or 34 GB/s each. Loads that park and are woken run at
-one every two cycles, because parking and wakeup share the single-port
-memories that hold the parked loads.
+least one every two cycles, plus one cycle for each load that allocates an
+MSHR. Parking and wakeup share the single-port memories that hold the parked
+loads, and a load that allocates an MSHR spends one more cycle in L2 (see
+Load).
 
 Each MSHR holds a line address and the state of its four sectors:
 
@@ -122,8 +124,11 @@ every cycle it waits.
 
 A store in S2 that needs a new MSHR and finds none waits there. If the load
 path allocates the same line while it waits, the store joins that MSHR in
-the same cycle. S1 also compares with the allocation of the cycle, so a store
-and a load that miss on the same new line together share one MSHR.
+the same cycle and is staged in the next. S1 also compares with the
+allocation of the cycle, so a store and a load that miss on the same new line
+together share one MSHR. ``mshr_file`` makes one allocation per cycle, and
+when S2 and L2 both need one they take turns. The path that loses the turn
+waits one cycle, also when it then joins the other's allocation.
 
 Load
 ----
@@ -143,6 +148,10 @@ entry, because the 128-entry free search is too slow to stall the load
 pipeline in the same cycle. A replay needs the writeback register, which
 woken loads take first. While L2 waits, L1 stalls behind it and
 ``lsu_ld_ready`` falls once the skid is full.
+
+A load that allocates an MSHR spends one more cycle in L2, because it parks
+only once the entry exists, and the load behind it moves a cycle later. A
+load that joins the store path's allocation waits that cycle too.
 
 Because L2 rereads the state, a load whose sector becomes merged while it
 waits is replayed rather than parked. A load that parks in the update cycle
@@ -430,13 +439,14 @@ The start request is a four-phase handshake, held high by the TAP (a flop
 with asynchronous ``trst_n``) until the core's acknowledge comes back. The
 core leaves reset waiting for the request to be low, so a reset of either
 side alone never starts a run. The core's synchronizer shows the TAP's real
-level from the second ``clk`` edge after the core's reset is released. If the
-request is high then and has not been seen low since, the engine runs
+level from the second ``clk`` edge after the core's reset is released. If
+the request is high then and has not been seen low since, the engine runs
 nothing. It raises done and the acknowledge at once, with fail set, an empty
-macro map and a cycle count of 0, and it leaves the LSU ports open. The TAP
-drops the request as after any run. A run that finds a fault always names a
-macro, so the TAP shows fail with an empty map as the aborted bit
-(MBIST_STATUS bit 28), and no new signal crosses from ``clk`` to ``tck``.
+macro map and a cycle count of 0, and it leaves the LSU ports and the fill
+port open. The TAP drops the request as after any run. A run that finds a
+fault always names a macro, so the TAP shows fail with an empty map as the
+aborted bit (MBIST_STATUS bit 28), and no new signal crosses from ``clk`` to
+``tck``.
 
 TAP
 ---
@@ -557,7 +567,9 @@ VSS. The macros are placed so that a VDD and a VSS bump sit over the staging
 bank and over the parked-load row, the two hottest areas. Each bump is given
 to sign-off as source points spread across its pad on the M9 straps. The
 limit is 2.4% (see Budgets). The present grid was chosen from trials on run
-9's layout (``runs/power_grid.rst``), where it read 1.7% on both rails.
+9's layout (``runs/power_grid.rst``), where it read 1.7% on both rails. Run
+16, the run that signs the design off, meets the limit on both rails (the
+integration note, section Power and IR drop, gives the figures).
 
 Budgets
 =======
