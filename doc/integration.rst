@@ -197,7 +197,8 @@ port straight through, so the tester owns ``rst_n``, ``presetn`` and ``trst_n``.
 5. Capture with ``clk`` at 0.943 ns (1.06 GHz). The capture mode times ``pclk`` at 10 ns and
    ``tck`` at 40 ns, and the crossings between ``clk`` and the other two without hold checks, as
    in functional mode, so each capture pulses one clock. A pattern may drive ``rst_n`` in step
-   with ``clk``, timed to one core period.
+   with ``clk``, timed to one core period with its hold checked, because in
+   ``test_mode`` it reaches the synchronous resets of the core's flops.
 6. Return to step 3 with the clocks at the shift rate, unloading while the next pattern loads.
 
 Memory BIST

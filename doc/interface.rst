@@ -229,8 +229,9 @@ The store's lookup decides what happens:
 * Sector closed (its fill has passed the staging read but is not merged
   yet): late store write.
 * Sector merged: late store write while enough of the line's hold is left,
-  otherwise the sector is requested again and the store is staged (see
-  Retirement and the L1 line).
+  otherwise the sector is requested again and the store is staged, once no
+  late store of the line waits for the L1 port (see Retirement and the L1
+  line).
 
 A store with mask 0 behaves like any other store and only allocates or
 requests. A late store with mask 0 still takes an ``l1_wr_*`` cycle, with
@@ -403,7 +404,10 @@ A store to a merged sector
 
 A late store must land in L1 while L1 is still bound to hold the sector. It
 reaches ``l1_wr_*`` at most ``LATE_WAIT`` + 6 cycles after the cycle in
-which it leaves S2, so the store's action in S2 depends on the hold counter:
+which it leaves S2, so the store's action in S2 depends on the hold counter.
+The test in S2 and the wait use the same ``LATE_WAIT``, the value that the
+core held two cycles before the store leaves S2, so a new value that reaches
+the core while a late store waits does not change that store's wait.
 
 .. list-table::
    :header-rows: 1
@@ -421,12 +425,17 @@ which it leaves S2, so the store's action in S2 depends on the hold counter:
        since the sector merged
      - Late store
    * - Merged, counter below ``LATE_WAIT`` + 6 or 0 at some time since the
-       sector merged
+       sector merged, no late store of the line waiting
      - Request the sector again, stage the store as for an idle sector
+   * - Merged, counter below ``LATE_WAIT`` + 6 or 0 at some time since the
+       sector merged, a late store of the line waiting for the L1 port
+     - Wait in S2 until that late store is on ``l1_wr_*``
 
 The test is made again in every cycle a store waits in S2, so a late store's
 write always lands at most ``RETIRE_HOLD`` cycles after the line's previous
-L1 write. While a sector requested again waits for its fill, loads of it get
+L1 write. A store that would request its sector again waits while an older
+late store of its line is queued, because the fill of its request would
+otherwise reach L1 ahead of that older store. While a sector requested again waits for its fill, loads of it get
 replays and ``lsu_st_idle`` stays low. The request for it never leaves
 earlier than ``RETIRE_HOLD`` - (``LATE_WAIT`` + 6) cycles after the line's
 last L1 write (11 cycles at the smallest hold of 32 and the largest wait of
@@ -568,9 +577,10 @@ Other meetings
    * - Late store and fill on the L1 write port
      - The merged fill goes first. A late store waits in a one-entry
        register and takes a cycle without a fill. When it has waited
-       ``LATE_WAIT`` cycles, ``l2_fill_ready`` drops for one cycle, and the
-       free slot reaches the L1 port four cycles later. A late store is always
-       written after the fill of its own sector.
+       ``LATE_WAIT`` cycles (the value under which it left S2),
+       ``l2_fill_ready`` drops for one cycle, and the free slot reaches the L1
+       port four cycles later. A late store is always written after the fill
+       of its own sector, and before the fill of any later request for it.
    * - Younger store and a parked load
      - The load returns the younger store's bytes when the store was staged or
        forwarded before its sector's fill (see Ordering).

@@ -258,7 +258,10 @@ therefore keeps a window flag, set one cycle ahead while the counter is at
 least ``LATE_WAIT`` + 6, and a kept flag per sector, set when the sector
 merges and cleared when the counter reaches 0. A store in S2 treats a merged
 sector whose flags are not both set as idle. It requests the sector again and
-is staged with a full mask row. The sector is marked as renewed until that
+is staged with a full mask row. While a late store of the same line waits in
+the late-store register, such a store waits in S2 instead, because merged
+fills take the L1 port ahead of late stores and its second fill would
+overwrite the older late store's bytes. The sector is marked as renewed until that
 fill merges, and meanwhile loads of it are replayed and ``lsu_st_idle`` stays
 low, because L1 may still hold the sector without the staged bytes. The
 second fill is written with ``l1_wr_fill`` = 1, and L1 takes only its dirty
@@ -274,8 +277,10 @@ L1 write
 --------
 
 ``l1_write_arb`` gives the port to merged fills first, and a late store
-takes the first cycle without a fill in F3. When the late store has waited
-``LATE_WAIT`` cycles, ``l2_fill_ready`` drops for one cycle, and the bubble
+takes the first cycle without a fill in F3. The late store carries the
+``LATE_WAIT`` under which its window flag was set, which is two registers
+behind the core's copy, so a value written while it waits does not stretch
+its wait. When the late store has waited that many cycles, ``l2_fill_ready`` drops for one cycle, and the bubble
 reaches F3 four cycles later, where the late store takes it. A new request is
 made only after that slot has passed. A late store therefore reaches
 ``l1_wr_*`` at most ``LATE_WAIT`` + 6 cycles after it leaves S2, and fills
@@ -464,8 +469,8 @@ utilization. The utilization is low because the 576-bit pass-through bus is
 wire-bound. The plan's estimate of about 7,500 um\ :sup:`2` of cells and
 2,849 um\ :sup:`2` of macros (5 x 280.9 plus 4 x 361.2) gave a core of about
 22,500 um\ :sup:`2`, or 190 x 119 um. Trial synthesis found far more cells
-than that estimate (see Size), so the real core is larger, and its size is
-recorded with the first floorplan run in the run records.
+than that estimate (see Size), so the real core is larger, and the run
+records give the die that the flow sized from it.
 
 Synthesis and repair may use SLVT cells, but SLVT must stay within 28% of
 cells, the specification's limit. Flops and clock buffers take LVT.
@@ -675,9 +680,9 @@ Total                                                                           
 ============================== ======================================================= ===========
 
 On the plan's core of 0.0226 mm\ :sup:`2` that is about 2.7 to 2.9
-W/mm\ :sup:`2`, with the staging bank hotter than the average. Both the power
-and the core size are estimates until the first routed run, and the workload
-run gives the activity for the measured figure.
+W/mm\ :sup:`2`, with the staging bank hotter than the average. These are the
+plan's estimates. The routed figures, with the workload run's activity, are
+in the integration note.
 
 IR drop
 -------
@@ -712,8 +717,8 @@ block against the plan's fifth, and the MSHR file with its two 41-bit lookups
 over every entry comes next. Only the MSHR file, the parked-load count per
 MSHR in ``park_table`` and the request bits of ``miss_request`` scale with
 ``NUM_MSHR``, so a smaller file saves only part of the excess. The block is
-built with 24, the accepted size nearest the plan, and the count at 24 will
-be recorded with the first synthesis run in the run records.
+built with 24, the accepted size nearest the plan, and the run records give
+its cell count after synthesis.
 
 Reference model
 ===============
