@@ -435,11 +435,12 @@ The test is made again in every cycle a store waits in S2, so a late store's
 write always lands at most ``RETIRE_HOLD`` cycles after the line's previous
 L1 write. A store that would request its sector again waits while an older
 late store of its line is queued, because the fill of its request would
-otherwise reach L1 ahead of that older store. While a sector requested again waits for its fill, loads of it get
-replays and ``lsu_st_idle`` stays low. The request for it never leaves
-earlier than ``RETIRE_HOLD`` - (``LATE_WAIT`` + 6) cycles after the line's
-last L1 write (11 cycles at the smallest hold of 32 and the largest wait of
-15), so L1 may still hold the sector when its fill is written.
+otherwise reach L1 ahead of that older store. While a sector requested again
+waits for its fill, loads of it get replays and ``lsu_st_idle`` stays low.
+The request for it never leaves earlier than ``RETIRE_HOLD`` -
+(``LATE_WAIT`` + 6) cycles after the line's last L1 write (11 cycles at the
+smallest hold of 32 and the largest wait of 15), so L1 may still hold the
+sector when its fill is written.
 
 Rules for the LSU and L1
 ------------------------
