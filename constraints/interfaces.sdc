@@ -102,6 +102,9 @@ set_input_delay 0 {*}$tap [get_ports trst_n]
 # (reset_hold), so that placement and the tree repair it.
 if {[info exists reset_in_step] && $reset_in_step} {
   set_max_delay $clk_period -from [get_ports rst_n]
+  # The bypass leaves the core reset's own synchronizer unobserved in
+  # capture, so the removal check at its flops guards nothing there
+  set_false_path -hold -from [get_ports rst_n] -to [get_pins {core_reset.*/RESETN}]
 } else {
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
   if {![info exists reset_hold] || !$reset_hold} {
