@@ -43,6 +43,12 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export CORE_UTILIZATION = 46
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2
+# The outline as frozen with the RTL, which 46% of the scan netlist gave in
+# runs 13 to 16. The store-order mends add about 25 um2 of cells, and sized
+# again at 46% the core grew by five sites, to a die of 33,220 um2 against the
+# outline's limit of 33,200 (run 17). At this outline the floorplan is at
+# 46.03%.
+export CORE_OUTLINE = 224.748 140.67
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl

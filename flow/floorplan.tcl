@@ -28,6 +28,13 @@ set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 10
 set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}] $site_width]
 set core_height [snap [expr {$core_width * $::env(CORE_ASPECT_RATIO)}] $row_height]
 
+# A frozen outline replaces the sized one
+if {[info exists ::env(CORE_OUTLINE)] && [llength $::env(CORE_OUTLINE)] == 2} {
+  lassign $::env(CORE_OUTLINE) core_width core_height
+  set core_width [snap $core_width $site_width]
+  set core_height [snap $core_height $row_height]
+}
+
 # The die origin stays on the bump grid; the core sits one margin inside.
 set core_x0 [snap $::env(CORE_MARGIN) $site_width]
 set core_y0 [snap $::env(CORE_MARGIN) $row_height]
@@ -35,8 +42,9 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]
 set die_y1 [expr {$core_y1 + $core_y0}]
-utl::info FLW 710 [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %s%%." \
-  $cell_area $macro_area $core_width $core_height $::env(CORE_UTILIZATION)]
+utl::info FLW 710 [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.2f%% (target %s%%)." \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(CORE_UTILIZATION)]
 
 initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
