@@ -50,7 +50,8 @@
       "+test=limits",
       "+test=bist",
       "+test=review",
-      "+test=timing"
+      "+test=timing",
+      "+test=hazards"
     ]
   },
   "spec": "doc/specification.rst",

@@ -84,6 +84,8 @@
       @(posedge pclk);
     rdata = apb_last_rdata;
     slverr = apb_last_slverr;
+    if (write && address == REG_RETIRE_HOLD && !slverr)
+      hold_written(wdata[7:0] < HOLD_MIN ? HOLD_MIN : wdata[7:0]);
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
@@ -513,6 +515,8 @@
     rst_n = 0;
     presetn = 0;
     trst_n = 0;
+    hold_settings.delete();
+    hold_written(HOLD_RESET);
     repeat (4) @(posedge pclk);
     repeat (2) @(posedge tck);
     #0.3;
@@ -539,10 +543,15 @@
 
   // core reset with the LSU and L2 partners, asserted just after a rising edge
   task automatic core_reset(int length);
+    int unsigned hold = hold_register;
     @(posedge clk);
     #(clk_period * 0.2);
     rst_n = 0;
     forget_core_state();
+
+    // the core holds the reset limits until the next limits transfer lands
+    hold_written(HOLD_RESET);
+    hold_written(hold);
     #(clk_period * 0.05);
     check_reset_gating();
     clk_cycles(length);

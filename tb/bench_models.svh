@@ -19,6 +19,39 @@
   int unsigned hold_min = HOLD_RESET;
   int unsigned late_wait_max = 4;
 
+  // RETIRE_HOLD settings in the order written. Each may be in force from its write until the
+  // next one has had time to reach the core.
+  typedef struct {
+    longint      from;
+    int unsigned value;
+  } hold_setting_t;
+
+  hold_setting_t hold_settings [$];
+  int unsigned   hold_register = HOLD_RESET;
+
+  function automatic void hold_written(int unsigned value);
+    hold_register = value;
+    hold_settings.push_back('{from: cycle, value: value});
+  endfunction
+
+  // 16 pclk cycles, the limits transfer's reach, in clk cycles
+  function automatic longint limit_landing();
+    return longint'($ceil(160.0 / clk_period)) + 2;
+  endfunction
+
+  // the largest RETIRE_HOLD that may have been in force at some time from one cycle to another
+  function automatic int unsigned hold_bound(longint from, longint to);
+    int unsigned bound = 0;
+    foreach (hold_settings[i]) begin
+      longint last = to;
+      if (i + 1 < hold_settings.size())
+        last = hold_settings[i + 1].from + limit_landing();
+      if (hold_settings[i].from <= to && last >= from && hold_settings[i].value > bound)
+        bound = hold_settings[i].value;
+    end
+    return bound;
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -159,6 +192,7 @@
     bit          given_data;
     longint      looked_up;
     int          delay;
+    int          warp;
   } store_t;
 
   typedef struct {
@@ -252,6 +286,7 @@
   store_t      st_pending [$];
   load_t       ld_out [logic [31:0]];
   fill_write_t fill_history [$];
+  store_t      merged_stores [$];
   deferred_t   deferred [$];
   int          zero_stores [key_t];
 
@@ -273,6 +308,7 @@
   int     fill_delay_min = 12;
   int     fill_delay_span = 24;
   bit     fill_in_order = 0;
+  bit     fill_newest_first = 0;
   bit     fill_hold_all = 0;
   bit     fill_hold_new = 0;
   bit     fill_eager = 0;
@@ -367,22 +403,26 @@
     return mask;
   endfunction
 
-  // an access must wait for stores to the same bytes that lsu_st_idle has not yet confirmed
-  function automatic bit waits_for_store(int unsigned seq, key_t key, logic [31:0] bytes);
+  // An access must wait for stores of its own warp to the same bytes that lsu_st_idle has not
+  // yet confirmed. Loads belong to warp 0.
+  function automatic bit waits_for_store(int unsigned seq, key_t key, logic [31:0] bytes, int warp = 0);
     foreach (st_unconfirmed[i])
-      if (key_of(st_unconfirmed[i].line, st_unconfirmed[i].sector) == key && |(st_unconfirmed[i].mask & bytes))
+      if (st_unconfirmed[i].warp == warp && key_of(st_unconfirmed[i].line, st_unconfirmed[i].sector) == key &&
+          |(st_unconfirmed[i].mask & bytes))
         return 1;
     foreach (st_queue[i])
-      if (st_queue[i].seq < seq && key_of(st_queue[i].line, st_queue[i].sector) == key && |(st_queue[i].mask & bytes))
+      if (st_queue[i].warp == warp && st_queue[i].seq < seq && key_of(st_queue[i].line, st_queue[i].sector) == key &&
+          |(st_queue[i].mask & bytes))
         return 1;
-    if (st_busy && st_cur.seq < seq && key_of(st_cur.line, st_cur.sector) == key && |(st_cur.mask & bytes))
+    if (st_busy && st_cur.warp == warp && st_cur.seq < seq && key_of(st_cur.line, st_cur.sector) == key &&
+        |(st_cur.mask & bytes))
       return 1;
     return 0;
   endfunction
 
   // traffic requests from the tests
   function automatic int unsigned queue_store(line_t line, logic [1:0] sector, logic [31:0] mask,
-                                              longint not_before = 0);
+                                              longint not_before = 0, int warp = 0);
     store_t op;
     op.seq = ++op_seq;
     op.line = line;
@@ -395,6 +435,7 @@
     op.idle_seen = -1;
     op.looked_up = -1;
     op.delay = 0;
+    op.warp = warp;
     st_queue.push_back(op);
     return op.seq;
   endfunction
@@ -533,7 +574,10 @@
           end
         store_how[candidates[i].seq] = MERGED;
         store_done_at[candidates[i].seq] = cycle;
+        merged_stores.push_back(candidates[i]);
       end
+      while (merged_stores.size() > 64)
+        void'(merged_stores.pop_front());
       if (zero_stores.exists(key))
         zero_stores.delete(key);
       // L1 takes only the dirty bytes of a fill to a sector it still holds, and all of them otherwise
@@ -553,12 +597,23 @@
         void'(fill_history.pop_front());
     end else begin
       int found = -1;
+      line_t line = key[42:2];
       if (l1_wr_byte_en != l1_wr_dirty)
         fail($sformatf("late store to %s with byte_en %h and dirty %h", key_text(key), l1_wr_byte_en, l1_wr_dirty));
       if (!l1_holds(key)) begin
         fail($sformatf("late store to %s, which L1 does not hold", key_text(key)));
         return;
       end
+
+      // L1 may drop the line once RETIRE_HOLD has passed since its previous write
+      if (line_last_write.exists(line)) begin
+        longint previous = line_last_write[line];
+        int unsigned bound = hold_bound(previous, cycle);
+        if (cycle - previous > longint'(bound))
+          fail($sformatf("late store to %s written in cycle %0d, %0d cycles after its line's previous L1 write in cycle %0d, beyond RETIRE_HOLD %0d: a late store must land while L1 still holds the line",
+                         key_text(key), cycle, cycle - previous, previous, bound));
+      end
+
       if (l1_wr_byte_en == 0 && zero_stores.exists(key) && zero_stores[key] > 0) begin
         zero_stores[key]--;
         l1_record_write(key);
@@ -570,11 +625,7 @@
           found = i;
           break;
         end
-      if (found < 0) begin
-        fail($sformatf("late store to %s with no store pending there", key_text(key)));
-        return;
-      end
-      begin
+      if (found >= 0) begin
         store_t store = st_pending[found];
         if (store.mask != l1_wr_byte_en || overlay('0, store.data, store.mask) != overlay('0, l1_wr_data, store.mask))
           fail($sformatf("late store to %s: expected store %0d mask %h data %h, seen mask %h data %h",
@@ -587,7 +638,27 @@
         st_pending.delete(found);
         store_how[store.seq] = LATE;
         store_done_at[store.seq] = cycle;
+      end else begin
+        // A fill that carried a younger store's bytes over the same mask matched this store too,
+        // so the store was taken as merged. Its late write now comes after the younger store's.
+        int earlier = -1;
+        foreach (merged_stores[i])
+          if (earlier < 0 && key_of(merged_stores[i].line, merged_stores[i].sector) == key &&
+              merged_stores[i].mask == l1_wr_byte_en &&
+              overlay('0, merged_stores[i].data, l1_wr_byte_en) == overlay('0, l1_wr_data, l1_wr_byte_en))
+            earlier = i;
+        if (earlier >= 0) begin
+          store_t store = merged_stores[earlier];
+          fail($sformatf("late store %0d to %s, accepted at edge %0d, written in cycle %0d after a fill that already held a younger store's bytes: of two stores to the same bytes the younger must win",
+                         store.seq, key_text(key), store.accept, cycle));
+          store_how[store.seq] = LATE;
+          store_done_at[store.seq] = cycle;
+          merged_stores.delete(earlier);
+        end else
+          fail($sformatf("late store to %s with no store pending there", key_text(key)));
       end
+
+      // L1 takes every write, whatever the scoreboard made of it
       l1_record_write(key);
       l1_data[key] = overlay(l1_data[key], l1_wr_data, l1_wr_byte_en);
       l1_dirty[key] = l1_dirty[key] | l1_wr_dirty;
@@ -736,7 +807,7 @@
       end
       if (op.looked_up >= 0 && cycle + 1 - op.looked_up > LSU_DEPTH)
         op.looked_up = -1;
-      if (waits_for_store(op.seq, key, op.mask))
+      if (waits_for_store(op.seq, key, op.mask, op.warp))
         op.looked_up = -1;
       else if (op.looked_up < 0 && !l1_holds(key)) begin
         op.looked_up = cycle;
@@ -744,7 +815,7 @@
       end
       st_queue[0] = op;
       if (op.looked_up < 0) begin
-        if (!waits_for_store(op.seq, key, op.mask) && l1_holds(key)) begin
+        if (!waits_for_store(op.seq, key, op.mask, op.warp) && l1_holds(key)) begin
           l1_data[key] = overlay(l1_data[key], op.data, op.mask);
           l1_dirty[key] = l1_dirty[key] | op.mask;
           ref_mem[key] = overlay(ref_data(key), op.data, op.mask);
@@ -883,7 +954,8 @@
           if (!l2_out[i].hold && !fill_hold_all && l2_out[i].release_at <= cycle + 1)
             eligible.push_back(i);
         if (eligible.size() > 0)
-          pick = fill_in_order ? eligible[0] : eligible[urange(eligible.size())];
+          pick = fill_newest_first ? eligible[eligible.size() - 1] : fill_in_order ? eligible[0] :
+                 eligible[urange(eligible.size())];
         else if (fill_eager && !fill_hold_all && l2_out.size() >= 16)
           foreach (l2_out[i])
             if (!l2_out[i].hold && pick < 0)

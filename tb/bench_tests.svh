@@ -284,6 +284,7 @@
     @(negedge pclk);
     #3.3;
     presetn = 0;
+    hold_written(HOLD_RESET);
     fork
       begin
         apb_access(0, REG_ID, 0, value, slverr);
@@ -1660,4 +1661,389 @@
     case_wakeup_burst(15);
     restore_limits();
     check_counters("after the timing cases");
+  endtask
+
+  // hazards run
+  // Registers: an address with bits [1:0] not zero is outside the map, so a write there gets
+  // pslverr and changes no register. Each alias writes its own value, so a change shows which
+  // alias made it. SNAPSHOT is checked by the counters keeping the copy taken before a store.
+  task automatic case_unaligned_writes();
+    logic [11:0] writable [4] = '{REG_RETIRE_HOLD, REG_MSHR_LIMIT, REG_LATE_WAIT, REG_PARK_AGE};
+    logic [31:0] values [4] = '{200, 7, 11, 9};
+    logic [31:0] expected [4];
+    logic [31:0] counts [10];
+    logic [31:0] value;
+    logic slverr;
+    string accepted = "";
+    string changed = "";
+    string copied = "";
+    restore_limits();
+    expected = '{HOLD_RESET, num_mshr, 4, 4};
+    foreach (writable[r])
+      for (int alias_offset = 1; alias_offset < 4; alias_offset++) begin
+        logic [11:0] address = writable[r] + 12'(alias_offset);
+        bit wrote = 0;
+        apb_access(1, address, values[r] + alias_offset, value, slverr);
+        if (!slverr)
+          accepted = {accepted, $sformatf(" %h", address)};
+        apb_access(0, address, 0, value, slverr);
+        if (!slverr || value !== 0)
+          fail($sformatf("read of unaligned %h gave pslverr %b data %h, outside the map it must give 0 with pslverr",
+                         address, slverr, value));
+        foreach (writable[k]) begin
+          apb_read(writable[k], value);
+          if (value !== expected[k]) begin
+            changed = {changed, $sformatf(" %0d written to %h set %h to %0d,", values[r] + alias_offset, address,
+                                          writable[k], value)};
+            wrote = 1;
+          end
+        end
+        if (wrote)
+          restore_limits();
+      end
+
+    // SNAPSHOT through each alias, each time after a store that the snapshot in hand does not count
+    for (int alias_offset = 1; alias_offset < 4; alias_offset++) begin
+      logic [11:0] address = REG_SNAPSHOT + 12'(alias_offset);
+      logic [31:0] stores_before;
+      int unsigned seq;
+      read_counters(counts);
+      stores_before = counts[0];
+      seq = queue_store(new_line(), 2'd0, 32'h0000_0001);
+      wait_store(seq);
+      apb_access(1, address, 32'h1, value, slverr);
+      if (!slverr)
+        accepted = {accepted, $sformatf(" %h", address)};
+      pclk_cycles(12);
+      apb_read(REG_STATUS, value);
+      if (value[1])
+        copied = {copied, $sformatf(" %h (STATUS %h),", address, value)};
+      apb_read(REG_COUNTERS, value);
+      if (value !== stores_before)
+        copied = {copied, $sformatf(" %h (store count %0d, the snapshot in hand %0d),", address, value, stores_before)};
+      read_counters(counts);
+      if (counts[0] != stores_before + 1)
+        fail($sformatf("snapshot after a store: store count %0d, before it %0d", counts[0], stores_before));
+    end
+    if (accepted != "")
+      fail($sformatf("unaligned writes to%s gave no pslverr", accepted));
+    if (changed != "")
+      fail($sformatf("unaligned writes changed registers:%s a write outside the map must have no effect", changed));
+    if (copied != "")
+      fail($sformatf("unaligned writes of 1 took a snapshot:%s a write outside the map must have no effect", copied));
+    drain();
+  endtask
+
+  // Park write and wakeup on the parked-load port: 40 loads woken by one fill leave one per cycle,
+  // and a load to another requested sector, accepted twelve edges after the fill, parks in the
+  // middle of the stream. Its park write loses the port PARK_AGE times, then the picker stops
+  // for exactly one cycle. The load is in L2 from the cycle after its edge, and a pick reaches
+  // lsu_wb_* three cycles after it is made.
+  task automatic case_park_stop(int unsigned age);
+    line_t line = new_line();
+    line_t other = new_line();
+    key_t key = key_of(line, 2'd0);
+    key_t other_key = key_of(other, 2'd1);
+    logic [31:0] tags [$];
+    longint times [$];
+    logic [31:0] probe;
+    longint fill_edge;
+    longint probe_edge;
+    int gap_count = 0;
+    int gap_cycles = 0;
+    longint gap_at = -1;
+    string gaps = "";
+    set_limit(REG_PARK_AGE, age, age);
+    fill_hold_new = 1;
+    void'(queue_store(other, 2'd1, 32'h0));
+    for (int k = 0; k < 40; k++)
+      tags.push_back(queue_load(line, 2'd0, random_lanes(), random_offsets(), 2'(urange(4)), chance(50)));
+    wait_request(other_key, 200);
+    wait_accepted_loads(40);
+    wait_request(key, 200);
+    fill_hold_new = 0;
+    clk_cycles(4);
+    fill_edge = cycle + 4;
+    probe_edge = fill_edge + 12;
+    release_fill(key, fill_edge);
+    probe = queue_load(other, 2'd1, 32'h0000_FFFF, random_offsets(), 2'd2, 1'b0, probe_edge);
+    foreach (tags[k])
+      wait_load(tags[k], 200);
+    if (!key_fill_edge.exists(key) || key_fill_edge[key] != fill_edge ||
+        !ld_accept_edge.exists(probe) || ld_accept_edge[probe] != probe_edge) begin
+      fail($sformatf("park stop with PARK_AGE %0d: fill at edge %0d and probe load at edge %0d were meant for %0d and %0d, so the case did not arise",
+                     age, key_fill_edge.exists(key) ? key_fill_edge[key] : -1,
+                     ld_accept_edge.exists(probe) ? ld_accept_edge[probe] : -1, fill_edge, probe_edge));
+      release_fill(other_key, cycle + 2);
+      drain();
+      return;
+    end
+
+    // gaps in the stream of the 40 wakeups
+    foreach (tags[k])
+      if (load_how.exists(tags[k]) && load_how[tags[k]] == ANSWERED && !load_replays.exists(tags[k]))
+        times.push_back(load_done_at[tags[k]]);
+    times.sort();
+    if (times.size() != 40)
+      fail($sformatf("park stop with PARK_AGE %0d: %0d of 40 loads woken by one fill answered with data", age, times.size()));
+    for (int i = 0; i + 1 < times.size(); i++)
+      if (times[i + 1] - times[i] > 1) begin
+        gap_count++;
+        gap_cycles += times[i + 1] - times[i] - 1;
+        if (gap_at < 0)
+          gap_at = times[i] + 1;
+        gaps = {gaps, $sformatf(" %0d cycles from cycle %0d,", times[i + 1] - times[i] - 1, times[i] + 1)};
+      end
+    $display("park stop with PARK_AGE %0d: fill at edge %0d, probe load at edge %0d, wakeups from cycle %0d to %0d, gaps:%s",
+             age, fill_edge, probe_edge, times.size() > 0 ? times[0] : -1, times.size() > 0 ? times[times.size() - 1] : -1,
+             gaps == "" ? " none" : gaps);
+    if (gap_count != 1 || gap_cycles != 1)
+      fail($sformatf("park stop with PARK_AGE %0d: wakeup responses stopped%s a park write that has lost the port PARK_AGE times stops the picker for one cycle",
+                     age, gaps == "" ? " never," : gaps));
+    else if (gap_at < probe_edge + age + 3 || gap_at > probe_edge + age + 4)
+      fail($sformatf("park stop with PARK_AGE %0d: the picker stopped for the load accepted at edge %0d in time for wakeup cycle %0d, expected %0d or %0d after %0d lost cycles",
+                     age, probe_edge, gap_at, probe_edge + age + 3, probe_edge + age + 4, age));
+    release_fill(other_key, cycle + 2);
+    wait_load(probe, 200);
+    if (!load_how.exists(probe) || load_how[probe] != ANSWERED || load_replays.exists(probe))
+      fail($sformatf("park stop with PARK_AGE %0d: the load that parked during the wakeups was not answered with data", age));
+    drain();
+  endtask
+
+  // Sectors requested and held at L2, four to a line, for a stream of back-to-back fills
+  task automatic request_stream(int lines, output key_t keys [$]);
+    keys.delete();
+    fill_hold_new = 1;
+    for (int k = 0; k < lines; k++) begin
+      line_t line = new_line();
+      for (int s = 0; s < 4; s++) begin
+        keys.push_back(key_of(line, 2'(s)));
+        void'(queue_store(line, 2'(s), 32'h0));
+      end
+    end
+    foreach (keys[k])
+      wait_request(keys[k], 300);
+    fill_hold_new = 0;
+  endtask
+
+  function automatic string younger_how(int unsigned seq);
+    if (store_how.exists(seq) && store_how[seq] == LATE)
+      return "written late";
+    return "merged into a fill";
+  endfunction
+
+  // Two stores of different warps to the same bytes of a merged sector, late in its line's hold.
+  // A store that waits in S2 for an MSHR holds them back in S1 and the skid until line R retires,
+  // and Q.0 is merged so that its counter is about LATE_WAIT + 6 + margin when A reaches S2.
+  // A becomes a late store and waits in its register while fills take every L1 cycle, and the
+  // younger store B waits in S2 behind it while the counter runs below LATE_WAIT + 6. B must win.
+  task automatic case_younger_behind_late(int unsigned hold, int unsigned wait_limit, int margin);
+    logic [31:0] mask = 32'h00FF_00FF;
+    line_t retiring = new_line();
+    line_t line = new_line();
+    line_t waiting = new_line();
+    key_t key = key_of(line, 2'd0);
+    key_t retiring_key = key_of(retiring, 2'd0);
+    key_t waiting_key = key_of(waiting, 2'd1);
+    key_t stream [$];
+    int unsigned reach = wait_limit + 6;
+    int unsigned staller;
+    int unsigned older;
+    int unsigned younger;
+    longint retire_edge;
+    longint written;
+    longint left;
+    sector_t younger_data;
+    int delay_min = fill_delay_min;
+    int delay_span = fill_delay_span;
+    string what = $sformatf("younger store behind a late store (RETIRE_HOLD %0d, LATE_WAIT %0d, margin %0d)",
+                            hold, wait_limit, margin);
+
+    // every MSHR that the limit allows: line R, line Q and eight lines for the fill stream
+    clk_cycles(hold_max + 20);
+    set_limit(REG_RETIRE_HOLD, hold, hold);
+    set_limit(REG_LATE_WAIT, wait_limit, wait_limit);
+    set_limit(REG_MSHR_LIMIT, 10, 10);
+    limit_enforced = 10;
+    fill_hold_new = 1;
+    void'(queue_store(retiring, 2'd0, 32'h0));
+    void'(queue_store(line, 2'd0, 32'h0));
+    wait_request(retiring_key, 200);
+    wait_request(key, 200);
+    request_stream(8, stream);
+
+    // later requests are answered at once
+    fill_delay_min = 0;
+    fill_delay_span = 0;
+    fill_newest_first = 1;
+    staller = queue_store(waiting, 2'd1, 32'h0000_0001);
+    wait_store_accepted(staller);
+    clk_cycles(4);
+    if (key_request_at.exists(waiting_key))
+      fail($sformatf("%s: a new line was requested with every MSHR that the limit allows in use, so the case did not arise", what));
+
+    // R's counter reaches 0 in cycle retire_edge + 3 + hold, and A reaches S2 about three
+    // cycles later. Q.0 is written so that its counter then reads about reach + margin.
+    retire_edge = cycle + 4;
+    release_fill(retiring_key, retire_edge);
+    written = retire_edge + 3 + 3 + reach + margin;
+    release_fill(key, written - 3);
+    older = queue_store(line, 2'd0, mask, written - 1);
+
+    // another warp, so the LSU does not hold it for lsu_st_idle
+    younger = queue_store(line, 2'd0, mask, written, 1);
+    foreach (stream[k])
+      release_fill(stream[k], retire_edge + 3 + hold - 4);
+    wait_store(older, hold + 200);
+    wait_store(younger, hold + 200);
+    drain();
+
+    // A left S2 in the cycle after the staller was staged, three cycles before its request
+    if (!key_request_at.exists(waiting_key))
+      fail($sformatf("%s: the store that waited for an MSHR was never requested", what));
+    else if (!store_accept_at.exists(older) || store_accept_at[older] != written - 1 ||
+        !store_accept_at.exists(younger) || store_accept_at[younger] != written) begin
+      fail($sformatf("%s: stores accepted at edges %0d and %0d, meant for %0d and %0d before the line's write in cycle %0d, so the case did not arise",
+                     what, store_accept_at.exists(older) ? store_accept_at[older] : -1,
+                     store_accept_at.exists(younger) ? store_accept_at[younger] : -1, written - 1, written, written));
+    end else if (!store_how.exists(older) || store_how[older] != LATE) begin
+      fail($sformatf("%s: store A was not a late store, so the case did not arise", what));
+    end else begin
+      left = key_request_at[waiting_key] - 2;
+      $display("%s: Q.0 written in cycle %0d, A left S2 in cycle %0d (counter %0d) and was written in cycle %0d, B %s in cycle %0d",
+               what, written, left, longint'(hold) - (left - written), store_done_at[older],
+               younger_how(younger), store_done_at[younger]);
+      if (store_done_at[older] > left + reach)
+        fail($sformatf("%s: late store A left S2 in cycle %0d and was written in cycle %0d, beyond LATE_WAIT %0d + 6",
+                       what, left, store_done_at[older], wait_limit));
+      if (store_done_at[younger] <= store_done_at[older])
+        fail($sformatf("%s: younger store B reached L1 in cycle %0d, before older late store A in cycle %0d: late stores are written in their order of acceptance and the younger store must win",
+                       what, store_done_at[younger], store_done_at[older]));
+      else if (store_how[younger] == LATE && store_done_at[younger] > store_done_at[older] + reach)
+        fail($sformatf("%s: late store B, which could leave S2 only once A left its register in cycle %0d, was written in cycle %0d, beyond LATE_WAIT %0d + 6",
+                       what, store_done_at[older], store_done_at[younger], wait_limit));
+      younger_data = store_pattern(younger);
+      if (!l1_holds(key))
+        fail($sformatf("%s: L1 lost %s", what, key_text(key)));
+      else if (overlay('0, l1_data[key], mask) != overlay('0, younger_data, mask))
+        fail($sformatf("%s: L1 ends with %h under mask %h, younger store B wrote %h: of two stores to the same bytes the younger must win",
+                       what, overlay('0, l1_data[key], mask), mask, overlay('0, younger_data, mask)));
+    end
+    fill_newest_first = 0;
+    fill_delay_min = delay_min;
+    fill_delay_span = delay_span;
+    restore_limits();
+  endtask
+
+  // A late store that leaves S2 under LATE_WAIT 4 must land within 4 + 6 cycles, also when a
+  // write of LATE_WAIT 15 reaches the core while it waits. Under back-to-back fills two late
+  // stores ahead of it hold the victim in S2 until its line's counter is about 17, below
+  // 15 + 6, so the victim is late only if it left S2 under the old value. The core takes the
+  // new value at a limits transfer some pclk cycles after the write, so each step starts the
+  // fills one cycle later against the write, across the window in which the victim waits.
+  task automatic case_late_reach_change(int steps);
+    int late_victims = 0;
+    int renewed_victims = 0;
+    int missed = 0;
+    string first_miss = "";
+    set_limit(REG_RETIRE_HOLD, HOLD_MIN, HOLD_MIN);
+    set_limit(REG_LATE_WAIT, 4, 4);
+    late_wait_max = 15;
+    fill_in_order = 1;
+    for (int step = 0; step < steps; step++) begin
+      line_t first = new_line();
+      line_t second = new_line();
+      line_t line = new_line();
+      key_t key = key_of(line, 2'd0);
+      key_t stream [$];
+      int unsigned pushers [2];
+      int unsigned victim;
+      longint fill_edge;
+      longint write_at;
+      longint written_at;
+      fill_hold_new = 1;
+      void'(queue_store(first, 2'd0, 32'h0));
+      void'(queue_store(second, 2'd0, 32'h0));
+      void'(queue_store(line, 2'd0, 32'h0));
+      wait_request(key_of(first, 2'd0), 200);
+      wait_request(key_of(second, 2'd0), 200);
+      wait_request(key, 200);
+      request_stream(11, stream);
+
+      // fills from fill_edge on in every cycle, the three stores each looked up before its sector's write
+      write_at = cycle + 10;
+      fill_edge = write_at + 60 + step;
+      release_fill(key_of(first, 2'd0), fill_edge);
+      release_fill(key_of(second, 2'd0), fill_edge + 1);
+      release_fill(key, fill_edge + 2);
+      foreach (stream[k])
+        release_fill(stream[k], fill_edge + 3);
+      pushers[0] = queue_store(first, 2'd0, 32'h0000_00F0, fill_edge + 1);
+      pushers[1] = queue_store(second, 2'd0, 32'h0000_00F0, fill_edge + 2);
+      victim = queue_store(line, 2'd0, 32'h0000_00F0, fill_edge + 3);
+      until_cycle(write_at);
+      apb_write(REG_LATE_WAIT, 15);
+      written_at = cycle;
+      wait_store(victim, 300);
+      wait_store(pushers[0], 300);
+      wait_store(pushers[1], 300);
+
+      if (!store_how.exists(pushers[0]) || store_how[pushers[0]] != LATE ||
+          !store_how.exists(pushers[1]) || store_how[pushers[1]] != LATE)
+        renewed_victims++;
+      else if (store_how.exists(victim) && store_how[victim] == LATE) begin
+        // The victim left S2 when the second store left the register, so no later than
+        // that store's write. It was late only if its counter was at least LATE_WAIT + 6.
+        longint left = store_done_at[pushers[1]];
+        longint counter = longint'(HOLD_MIN) - (left - 1 - key_fills[key]);
+        longint deadline = left + (counter < 15 + 6 || left < written_at ? 4 : 15) + 6;
+        late_victims++;
+        if (store_done_at[victim] > deadline) begin
+          missed++;
+          if (first_miss == "")
+            first_miss = $sformatf("write of 15 at cycle %0d, victim left S2 by cycle %0d with its counter at most %0d, written in cycle %0d, due by cycle %0d",
+                                   write_at, left, counter, store_done_at[victim], deadline);
+        end
+      end else
+        renewed_victims++;
+      apb_write(REG_LATE_WAIT, 4);
+      pclk_cycles(16);
+      drain();
+    end
+    fill_in_order = 0;
+    $display("late reach: %0d steps, the victim late in %0d and requested again in %0d, %0d written after LATE_WAIT + 6 of the value it left S2 under",
+             steps, late_victims, renewed_victims, missed);
+    if (missed > 0)
+      fail($sformatf("late reach: %0d of %0d victims written later than LATE_WAIT + 6 cycles after leaving S2, for the LATE_WAIT they left under, first %s",
+                     missed, late_victims, first_miss));
+    if (late_victims == 0 || renewed_victims == 0)
+      fail($sformatf("late reach: the write of LATE_WAIT 15 never reached the core %s the victim left S2, so the steps did not cross the window",
+                     late_victims == 0 ? "after" : "before"));
+    restore_limits();
+  endtask
+
+  int unsigned park_ages [6] = '{1, 2, 3, 5, 8, 15};
+
+  task automatic test_hazards();
+    string only;
+    fill_delay_min = 4;
+    fill_delay_span = 12;
+    if (!$value$plusargs("case=%s", only))
+      only = "";
+    if (only == "" || only == "younger")
+      begin
+        case_younger_behind_late(HOLD_MIN, 15, 3);
+        case_younger_behind_late(HOLD_RESET, 15, 3);
+        case_younger_behind_late(HOLD_MIN, 8, 3);
+        case_younger_behind_late(48, 8, 3);
+      end
+    if (only == "" || only == "reach")
+      case_late_reach_change(40);
+    if (only == "" || only == "park")
+      foreach (park_ages[i])
+        case_park_stop(park_ages[i]);
+    if (only == "" || only == "aliases")
+      case_unaligned_writes();
+    restore_limits();
+    check_counters("after the hazard cases");
   endtask

@@ -249,6 +249,7 @@ module sebastopol_mshr_tb;
       "bist":     test_bist();
       "review":   test_review();
       "timing":   test_timing();
+      "hazards":  test_hazards();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
