@@ -10,12 +10,14 @@ test or run that covers it. The O rows concern ordinary operation, L rows
 limits, errors and mode changes, B rows budgets, and R rows the second
 review. Row R4a is the review of the port added for R4.
 
-The testbench runs named below are the seven runs of the bench check
-(workload, random with seeds 1 and 2, resets, limits, bist and review), and
-all seven pass on the current RTL. Covers that need routed timing, power, IR
-drop or the project's own checks name run 16, the run that signs the design
-off. Its full sign-off run ends SIGNOFF PASS, and ``make own-checks`` passes
-inside its ``make signoff``.
+The testbench runs named below are among the nine runs of the bench check
+(workload, random with seeds 1 and 2, resets, limits, bist, review, timing
+and hazards), and all nine pass on the current RTL. Covers that need routed
+timing, power, IR drop or the project's own checks name run 16, the last run
+that signed the design off, on the RTL before the store-order mends. Its
+full sign-off run ends SIGNOFF PASS, and ``make own-checks`` passes inside
+its ``make signoff``. Run 17, the first layout of the mended RTL, meets each
+of these covers again and fails only the die area (runs/run17.rst).
 
 .. list-table::
    :header-rows: 1

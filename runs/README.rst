@@ -9,7 +9,8 @@ database, and DRC is the detailed router's count at its end. Area is the placed 
 macro area. The detailed-route row is the flow's final report, on its constraints with both corners
 and extracted parasitics; from run 15 on, the detailed-route and ECO rows are the ECO's sessions,
 which read the SPEF once for each corner (runs/run15.rst). The sign-off rows are the func mode at SS from the full sign-off runs; hold
-at FF was +1.0 ps in run 9, +7.7 ps in run 13, +8.3 ps in run 14 and +3.2 ps in run 16.
+at FF was +1.0 ps in run 9, +7.7 ps in run 13, +8.3 ps in run 14, +3.2 ps in run 16 and +6.1 ps
+in run 17.
 
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS         Hold    Overflow  DRC   Area (um2)
@@ -57,6 +58,10 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 16     5b3d80b      24      detailed route  101,693          +0.35      0           +3.2    --        0     51.3% util
 16     5b3d80b      24      ECO             101,693          +10.8      0           +3.2    --        0     13 swaps
 16     5b3d80b      24      sign-off, func  --               +11.0      0           +24.0   --        --    SIGNOFF PASS
+17     4273c37      24      detailed place  --               +11.2      0           --      --        --    46% util at floorplan
+17     4273c37      24      global route    --               +24.2      0           +15.0   0         --    --
+17     4273c37      24      ECO             96,393           +12.1      0           +6.1    --        0     14 swaps, 51.1% util
+17     4273c37      24      sign-off, func  --               +12.1      0           +15.4   --        --    FAIL: die 33,220 um2
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -67,6 +72,9 @@ Records
   clock tree and the first placement of the current RTL.
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
+* ``run17.rst``: the first layout of the store-order, late-store, APB and park mends, with hold
+  from ``rst_n`` timed in capture. Its sign-off run failed only the die area, because the core
+  was sized again from the grown cell area.
 * ``run16.rst``: run 15's flow built again from a clean checkout on a new machine, with the
   same layout, and its full sign-off run with ``--record``.
 * ``run15.rst``: the slew miss of run 14 traced to a SPEF read that reached one corner and to
@@ -95,7 +103,7 @@ Records
 
 ``placed.png`` is run 5's detailed placement, drawn by ``scripts/layout_picture.py`` from the
 database's DEF. ``run12_global_route.png`` is run 12's ``5_1_grt.odb``, drawn the same way from its
-DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 15's routed block after the ECO, the flow's own ``final_routing`` picture
+DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 17's routed block after the ECO, the flow's own ``final_routing`` picture
 from its final report, scaled to 900 pixels with ImageMagick's ``convert``. ``layout.png``, in the
 project's README, is the same report's ``final_placement`` picture, scaled to 640 pixels and 32
 colours the same way.

@@ -7,18 +7,24 @@ each fill with them, writes the result into the L1 array and answers the loads p
 also carries the texture unit's 576-bit bus through two pipeline stages. It is one flat block in
 ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) with nine SRAMs, full scan and memory BIST through a TAP.
 
-![Run 16 after the ECO: the nine SRAMs, and the pin bands on the four edges](runs/layout.png)
+![Run 17 after the ECO: the nine SRAMs, and the pin bands on the four edges](runs/layout.png)
 
-The design is **signed off**: run 16, built from synthesis by `make signoff` in a clean checkout of
-b70181a, ends SIGNOFF PASS in its full sign-off run (28 checks pass, six are not applicable), and the
-project's own checks pass on its final database. The release run (`signoff run ... --release`) has
-not been made yet, so release 1.0 is not declared.
+The design is **not signed off** at this commit. The RTL now carries four mends (store order
+behind a late store, the late store's wait under a new `LATE_WAIT`, unaligned APB writes, and
+the park stop), and capture mode times hold from `rst_n`. Run 17, the first layout of that RTL,
+built by `make signoff` from a clean checkout, passes every sign-off check but one: its core was
+sized again from the grown cell area, and the die of 33,220 um2 misses the frozen outline's limit
+of 33,200 um2. Run 18 keeps the frozen outline (`CORE_OUTLINE`, 5235b7e) and was started by
+`make signoff` from a clean checkout of 5235b7e. It had not ended when this commit was made, so
+nothing here rests on it. Run 16 signed off the RTL before the mends (runs/run16.rst).
 
 ## Targets and results
 
-The figures are from run 16, built from synthesis by `make signoff SIGNOFF_ARGS="--record -j 14"`
-in a clean checkout of b70181a (RTL 5b3d80b), and from the full sign-off run inside it, unless a
-row says otherwise.
+The figures are from run 17, built by `make signoff SIGNOFF_ARGS="--record -j 14"` in a clean
+checkout of 4273c37 and brought to b79e9c8 (documents and the capture constraints only) before
+its full sign-off run, unless a row says otherwise. Bench figures and bench runs are from the
+bench at this commit, which has a ninth run (`test=hazards`) that run 17's sign-off run did not
+have.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
@@ -26,25 +32,25 @@ row says otherwise.
 | Fill sectors per kcycle, sustained | at least 1000 | 1000 | bench run `test=workload`, sign-off run |
 | Fill arrival to L1 write | at most 5 cycles | 3 cycles | bench figure `fill_latency_max`, sign-off run; the bench fails above 5 |
 | Memory BIST, idle block | under 5,000 cycles | 1,800 cycles | bench run `test=bist`, sign-off run; the bench fails on any other count |
-| Cells | about 50,000, ceiling 100,000 | 86,388 after synthesis, 96,671 placed | sign-off run |
+| Cells | about 50,000, ceiling 100,000 | 86,881 after synthesis, 96,393 placed | sign-off run |
 | MSHRs | 24 to 32 | 24 | runs/trial_synthesis.rst |
-| Die area | at most 33,200 um2 | 33,181 um2 (228.852 x 144.99 um) | sign-off run |
-| Setup at SS, func, capture, bist, tap | WNS at least 0 | +10.8 ps (capture and tap; +11.0 ps func and bist) | sign-off run |
-| Setup at SS in shift, and at TT and FF | WNS at least 0 | +778.9 ps shift, +164.4 ps TT, +227.2 ps FF | sign-off run |
-| Hold at SS, TT and FF, every mode | at least 0 | +3.2 ps at FF (+6.6 ps in bist), +17.0 ps at TT, +24.0 ps at SS | sign-off run |
-| Slew and capacitance | Liberty's limits (320 ps) | every pin met: worst slew 274.8 ps at SS, 261.9 ps at FF; worst load 19.7 fF of 23.04 | sign-off run |
-| Clock | slew at most 60 ps at TT | 31.4 ps; skew 46.7 ps, port registers within 29.7 ps, insertion 335 ps at SS | sign-off run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off run |
-| Coverage of lines and branches | 90% | 99.76% and 99.75% | sign-off run |
-| Gate-level bench runs | every run passes on the final netlist | 16 of 16 (fill latency and BIST count asserted) | sign-off run |
-| Utilization | 46% at the floorplan | 46% at the floorplan, 51.3% routed | sign-off run, the flow's reports |
-| SLVT share | at most 28% of cells | 18.0% of 96,671 cells | `make own-checks` on the ECO's `6_final.odb`, inside `make signoff` |
-| Scan chains | 16, lengths within 1% | 16 of 794 or 795 flops, 0.13% apart; shift simulation of every chain passes | `make own-checks`, inside `make signoff` |
+| Die area | at most 33,200 um2 | **33,220 um2 (229.122 x 144.99 um), missed**; 33,181 um2 (228.852 x 144.99 um) at the floorplan of 5235b7e | sign-off run; the flow's floorplan log of run 18 |
+| Setup at SS, func, capture, bist, tap | WNS at least 0 | +12.1 ps (func, capture and tap; +12.4 ps bist) | sign-off run |
+| Setup at SS in shift, and at TT and FF | WNS at least 0 | +789.9 ps shift, +170.0 ps TT, +243.2 ps FF | sign-off run |
+| Hold at SS, TT and FF, every mode | at least 0 | +6.1 ps at FF (+9.3 ps in bist), +13.2 ps at TT, +15.4 ps at SS | sign-off run |
+| Slew and capacitance | Liberty's limits (320 ps) | every pin met: worst slew 314.5 ps at SS, 306.6 ps at FF; worst load 20.9 fF of 23.04 | sign-off run |
+| Clock | slew at most 60 ps at TT | 23.9 ps; skew 38.3 ps, port registers within 20.9 ps, insertion 334 ps at SS | sign-off run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off run; again on this commit's bench (`signoff run --only mutants`) |
+| Coverage of lines and branches | 90% | 99.76% and 99.75% | sign-off run; again on this commit's bench |
+| Gate-level bench runs | every run passes on the final netlist | 16 of 16 (fill latency and BIST count asserted); the hazards run not yet at gate level | sign-off run |
+| Utilization | 46% at the floorplan | 46% at the floorplan, 51.1% routed | sign-off run, the flow's reports |
+| SLVT share | at most 28% of cells | 27.0% of 96,393 cells | `make own-checks` on the ECO's `6_final.odb`, inside `make signoff` |
+| Scan chains | 16, lengths within 1% | 16 of 795 or 796 flops, 0.13% apart; shift simulation of every chain passes | `make own-checks`, inside `make signoff` |
 | Four-state reset | no control output unknown after reset | passes | `make own-checks`, inside `make signoff` |
-| Routing | M2 to M7, no DRC | 0 router violations, 985,797 um of wire; DRC (the deck on 69 of 345 windows) and LVS pass | sign-off run |
-| Static IR drop | 2.4% at workload power | 2.08% VDD (14.5 mV), 2.24% VSS (15.7 mV) at 120.1 mW | sign-off run |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | all written by `make views` from the ECO's final database in 948 s, each corner in a session of its own; `l2_req_valid` clock-to-output 543 to 775 ps slow, 316 to 421 ps fast over the model's loads | `make views` on run 16 |
-| Sign-off in five modes at SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | `make signoff SIGNOFF_ARGS="--record -j 14"`, run 16 at b70181a (runs/run16.rst) |
+| Routing | M2 to M7, no DRC | 0 router violations, 994,695 um of wire; DRC (the deck's 258 rules) and LVS pass | sign-off run |
+| Static IR drop | 2.4% at workload power | 2.27% VDD (15.9 mV), 2.39% VSS (16.7 mV) at 120.6 mW | sign-off run |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written for run 16 only (`make views`, 948 s); not yet written for a layout of the current RTL | `make views` on run 16 |
+| Sign-off in five modes at SS and FF | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass, `goals` fails on the die area alone; frozen, antenna, rebuilt, levels, faults and record not applicable | `make signoff SIGNOFF_ARGS="--record -j 14"`, run 17 (runs/run17.rst) |
 
 The gate-level bench runs carry the fill-latency and BIST figures to the routed netlist: the bench
 fails a fill written later than 5 cycles after it arrives, and a BIST run of other than 1,800
@@ -52,39 +58,53 @@ cycles. Timing that rests on the SRAMs is an estimate, because their models are 
 
 ## Status
 
-The figures come from run 16 at b70181a. Its layout is run 15's (47b8b93) pass for pass; run 15's
-own sign-off run was cut off with its machine (runs/run16.rst). Setup at SS, which run 13 missed by
-81.7 ps, is met after the picker's index tree, the measured layer capacitance and the setup margin
-at global route (run 14), and the ECO's threshold-voltage swaps. Run 14's slew miss at FF is closed
-by the fanout limit after global route and the SPEF read once for each corner (run 15). For
-release 1.0, the release run remains to be made at the commit that records run 16's figures.
+Run 17 is the layout of the current RTL and constraints with the core sized again, and run 18 the
+same flow with the frozen outline. Until run 18's `make signoff` ends SIGNOFF PASS with the
+project's own checks, the design is not signed off. Its sign-off run will also be the first on
+the bench with the hazards run, and its record replaces `runs/signoff.csv`, which still holds
+run 16's figures.
+
+The bench's `test=hazards` run checks the four mends: a younger store behind an older late
+store at four settings, the late store's deadline while `LATE_WAIT` rises from 4 to 15 across
+40 offsets, every unaligned alias of the writable registers, and the park stop at six values of
+`PARK_AGE`. Each of its four cases fails on the RTL before the mends (5ddb912) and passes after.
 
 Closed: the specification and interface (doc/), the design review table, the two protocol models
-(`make model`), the RTL with 24 MSHRs and its freeze, the self-checking bench with mutants and
-coverage above their bars, the constraints of the five modes, the floorplan, grid, pin and scan
-scripts, the clock tree, routing to GDS with DRC and LVS clean, setup, hold, slew and capacitance
-in every mode at every corner, the static drop, the final ECO by threshold-voltage swaps that keeps
-every wire and checks its own result, the hand-off views and the integration note
-(doc/integration.rst).
+(`make model`), the RTL with 24 MSHRs, the self-checking bench with mutants and coverage above
+their bars, the constraints of the five modes, the floorplan, grid, pin and scan scripts, the
+clock tree, routing to GDS with DRC and LVS clean, setup, hold, slew and capacitance in every mode
+at every corner, the static drop, the final ECO by threshold-voltage swaps that keeps every wire
+and checks its own result, and the integration note (doc/integration.rst).
 
-Open or listed weaknesses, none of them a failed check:
+Open items and listed weaknesses:
 
-* About 3,000 of the 7,712 hold delay cells sit on SI paths between flops on one clock leaf, whose
-  hold slack before repair lies between +12.8 and +15 ps, under the flow's one 15 ps hold margin.
+* Open: the die area. Run 17's die of 33,220 um2 misses the limit of 33,200 um2, the only failed
+  check of its sign-off run. The flow at this commit keeps the frozen outline (33,181 um2 at run
+  18's floorplan), but no layout of it has been signed off yet.
+* Open: no hand-off views of a layout of the current RTL. `make views` wrote run 16's.
+* Run 17's margins are thinner than run 16's in three places: the worst slew is 314.5 ps against
+  320 at SS (`_118224_/B`), the VSS drop 2.39% against 2.4%, and SLVT 27.0% against 28%.
+  Synthesis of the mended RTL maps 38% of its cells to SLVT where the RTL before gave 27.5% with
+  the same tools (runs/run17.rst).
+* About 3,000 of the hold delay cells sit on SI paths between flops on one clock leaf, whose hold
+  slack before repair lies between +12.8 and +15 ps, under the flow's one 15 ps hold margin.
   Ordering the chains by clock leaf after the tree took the hold cells from 9,309 to 7,757 in run
   14 (runs/run14.rst).
-* Hold at FF is met by +3.2 ps, on the path from `stores.stage_data[168]` through a BUFx2 and the
-  test collar's NAND2 and OAI21 to `wdata_in[40]` of staging data SRAM 2, whose 50 ps hold time
-  comes from a typical-only model (the SDC derates the SRAMs' delays, not their checks). That
-  margin is an estimate and small.
+* Hold at FF is met by +6.1 ps, on the path from `stores.stage_data[200]` to `wdata_in[8]` of
+  staging data SRAM 3, whose 50 ps hold time comes from a typical-only model (the SDC derates the
+  SRAMs' delays, not their checks). That margin is an estimate and small.
 * The flow's own final report reads the routed SPEF once with both corners loaded, and gives
-  +1.36 ps of hold at FF where the ECO's sessions, which read it once for each corner, and the
-  sign-off run give +3.2 ps (runs/run15.rst). The ECO's sessions decide; the final report's hold
+  +3.3 ps of hold where the ECO's sessions, which read it once for each corner, and the sign-off
+  run give +6.1 ps at FF (runs/run15.rst). The ECO's sessions decide; the final report's hold
   figure is not used.
-* The static drop is taken of 0.7 V, the typical corner's supply. The same 15.7 mV would be 2.49%
+* The static drop is taken of 0.7 V, the typical corner's supply. The same 16.7 mV would be 2.65%
   of the slow corner's 0.63 V (doc/integration.rst).
+* The hazards run's late-store case finds the old fault only where one of its 40 offsets puts the
+  new `LATE_WAIT` reaching the core just after the victim store's S2 decision (7 of the 40 on the
+  RTL before the mends). It fails on its own if no offset falls on each side of that decision,
+  but a timing change elsewhere could move how many offsets hit the fault.
 * A refetch racing an L1 write-back of the same sector needs a system rule between L1 and L2.
-* The design is about 86,000 cells after synthesis against the specification's estimate of 50,000
+* The design is about 87,000 cells after synthesis against the specification's estimate of 50,000
   (within the locked ceiling of 100,000).
 * The BIST march monitor (`tb/bist_march_monitor.sv`) does not check idle cycles between
   operations, data bits outside the write mask, or addresses on cycles without an enable, and a run
@@ -114,7 +134,8 @@ The run history is in runs/README.rst.
 | `make views` | the hand-off views of the ECO's final database: GDS, LEF, netlist, SPEF, an SDC per mode and Liberty per corner, each corner in a session of its own |
 | `make own-checks DATABASE=...` | the project's own checks: scan shift through every chain, four-state reset, SLVT share, floorplan |
 
-The test command is `make ci`; `.ci/run` installs pytest and calls it. From a fresh clone, with an
+The test command is `make ci`; `.ci/run` installs pytest and calls it. Its bench group runs the
+lock, design, bench, mutants and coverage checks. From a fresh clone, with an
 empty HOME and only PATH set, `.ci/run` passed in 2,664 s (44 minutes) at commit b70181a, while
 `make signoff` ran synthesis and placement on the same 15 cores; at f914041, beside a full
 sign-off run on twelve cores, it had taken 1,049 s. The aim is 20 minutes, and it has not been
