@@ -83,9 +83,17 @@ module l1_write_arb #(
     end
   end
 
-  always_comb begin
+  // The held store's MSHR, one-hot in flops, because a store in S2 waits on it and the decode
+  // from late_q.index would lengthen that decision.
+  always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_MSHR; i++) begin
-      late_busy[i] = late_held & (late_q.index == INDEX_WIDTH'(i));
+      if (!rst_n) begin
+        late_busy[i] <= 1'b0;
+      end else if (push) begin
+        late_busy[i] <= late_index == INDEX_WIDTH'(i);
+      end else if (pop) begin
+        late_busy[i] <= 1'b0;
+      end
     end
   end
 
