@@ -62,6 +62,7 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 17     4273c37      24      global route    --               +24.2      0           +15.0   0         --    --
 17     4273c37      24      ECO             96,393           +12.1      0           +6.1    --        0     14 swaps, 51.1% util
 17     4273c37      24      sign-off, func  --               +12.1      0           +15.4   --        --    FAIL: die 33,220 um2
+18     4273c37      24      global place    --               --         --          --      --        --    stopped: SLVT 29.5%
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -74,7 +75,9 @@ Records
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
 * ``run17.rst``: the first layout of the store-order, late-store, APB and park mends, with hold
   from ``rst_n`` timed in capture. Its sign-off run failed only the die area, because the core
-  was sized again from the grown cell area.
+  was sized again from the grown cell area. Run 18, with the frozen outline, was stopped after
+  global placement at an SLVT share of 29.5%, which the late-store register's index decode in
+  the S2 decision had raised.
 * ``run16.rst``: run 15's flow built again from a clean checkout on a new machine, with the
   same layout, and its full sign-off run with ``--record``.
 * ``run15.rst``: the slew miss of run 14 traced to a SPEF read that reached one corner and to

@@ -108,3 +108,23 @@ The limit of 33,200 um2 is the outline at RTL freeze. Run 18 therefore keeps tha
 the floorplan at 46.04%. The worst slew (``_118224_/B``, 314.5 ps) and the VSS drop (2.39%, at
 ``clkbuf_0_fills.read_clock``) are closer to their limits than in run 16. Nothing in run 17 was
 changed to move them.
+
+Run 18 and the SLVT share
+=========================
+
+Run 18 was started by ``make signoff`` from a clean checkout of 5235b7e at 03:30 and reached the
+floorplan with the frozen outline (die 228.852 x 144.99 um, 46.04%). The floorplan check on its
+global placement then failed, as CI would have:
+
+.. code-block:: text
+
+   FAIL  SLVT cells 25279 of 85548, 29.5% (at most 28%)
+   floorplan check: 1 failed
+
+The share comes from synthesis. Synthesis of the RTL before the mends maps 23,776 of 86,388 cells
+to SLVT (27.5%), and the mended RTL 33,163 of 86,881 (38%). The mend that made a store in S2 wait
+on a queued late store of its line added the late-store register's index decode, 24 compares of
+five bits, to that store's S2 decision, which steers the 256-bit stage registers, and ABC mapped
+that cone for delay in SLVT. With the held store's MSHR kept one-hot in flops (6aa79f8), the same
+function of the cycle, synthesis maps 25,962 of 86,887 cells to SLVT (29.9%). Run 18 was stopped
+in its clock-tree stage, and run 19 builds 6aa79f8 from a clean checkout.

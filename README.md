@@ -14,15 +14,19 @@ behind a late store, the late store's wait under a new `LATE_WAIT`, unaligned AP
 the park stop), and capture mode times hold from `rst_n`. Run 17, the first layout of that RTL,
 built by `make signoff` from a clean checkout, passes every sign-off check but one: its core was
 sized again from the grown cell area, and the die of 33,220 um2 misses the frozen outline's limit
-of 33,200 um2. Run 18 keeps the frozen outline (`CORE_OUTLINE`, 5235b7e) and was started by
-`make signoff` from a clean checkout of 5235b7e. It had not ended when this commit was made, so
-nothing here rests on it. Run 16 signed off the RTL before the mends (runs/run16.rst).
+of 33,200 um2. The flow now keeps the frozen outline (`CORE_OUTLINE`, 5235b7e), and the late-store
+register keeps its MSHR one-hot in flops (6aa79f8), which takes the SLVT share of synthesis from
+38% back to 29.9%. Run 19 builds 6aa79f8 by `make signoff` from a clean checkout. It had not ended
+when this commit was made, so nothing here rests on it. Run 16 signed off the RTL before the mends
+(runs/run16.rst).
 
 ## Targets and results
 
 The figures are from run 17, built by `make signoff SIGNOFF_ARGS="--record -j 14"` in a clean
 checkout of 4273c37 and brought to b79e9c8 (documents and the capture constraints only) before
-its full sign-off run, unless a row says otherwise. Bench figures and bench runs are from the
+its full sign-off run, unless a row says otherwise. Run 17's RTL decodes the late-store
+register's index where this commit's RTL has flops, and its core is sized again where this
+commit's flow keeps the outline. Bench figures and bench runs are from the
 bench at this commit, which has a ninth run (`test=hazards`) that run 17's sign-off run did not
 have.
 
@@ -34,7 +38,7 @@ have.
 | Memory BIST, idle block | under 5,000 cycles | 1,800 cycles | bench run `test=bist`, sign-off run; the bench fails on any other count |
 | Cells | about 50,000, ceiling 100,000 | 86,881 after synthesis, 96,393 placed | sign-off run |
 | MSHRs | 24 to 32 | 24 | runs/trial_synthesis.rst |
-| Die area | at most 33,200 um2 | **33,220 um2 (229.122 x 144.99 um), missed**; 33,181 um2 (228.852 x 144.99 um) at the floorplan of 5235b7e | sign-off run; the flow's floorplan log of run 18 |
+| Die area | at most 33,200 um2 | **33,220 um2 (229.122 x 144.99 um), missed**; 33,181 um2 (228.852 x 144.99 um) at the frozen outline | sign-off run; the flow's floorplan log of run 18 |
 | Setup at SS, func, capture, bist, tap | WNS at least 0 | +12.1 ps (func, capture and tap; +12.4 ps bist) | sign-off run |
 | Setup at SS in shift, and at TT and FF | WNS at least 0 | +789.9 ps shift, +170.0 ps TT, +243.2 ps FF | sign-off run |
 | Hold at SS, TT and FF, every mode | at least 0 | +6.1 ps at FF (+9.3 ps in bist), +13.2 ps at TT, +15.4 ps at SS | sign-off run |
@@ -44,7 +48,7 @@ have.
 | Coverage of lines and branches | 90% | 99.76% and 99.75% | sign-off run; again on this commit's bench |
 | Gate-level bench runs | every run passes on the final netlist | 16 of 16 (fill latency and BIST count asserted); the hazards run not yet at gate level | sign-off run |
 | Utilization | 46% at the floorplan | 46% at the floorplan, 51.1% routed | sign-off run, the flow's reports |
-| SLVT share | at most 28% of cells | 27.0% of 96,393 cells | `make own-checks` on the ECO's `6_final.odb`, inside `make signoff` |
+| SLVT share | at most 28% of cells | 27.0% of 96,393 cells; the floorplan check on run 18's global placement failed at 29.5%, and synthesis of this commit's RTL maps 29.9% | `make own-checks` on the ECO's `6_final.odb`, inside `make signoff`; runs/run17.rst |
 | Scan chains | 16, lengths within 1% | 16 of 795 or 796 flops, 0.13% apart; shift simulation of every chain passes | `make own-checks`, inside `make signoff` |
 | Four-state reset | no control output unknown after reset | passes | `make own-checks`, inside `make signoff` |
 | Routing | M2 to M7, no DRC | 0 router violations, 994,695 um of wire; DRC (the deck's 258 rules) and LVS pass | sign-off run |
@@ -58,10 +62,11 @@ cycles. Timing that rests on the SRAMs is an estimate, because their models are 
 
 ## Status
 
-Run 17 is the layout of the current RTL and constraints with the core sized again, and run 18 the
-same flow with the frozen outline. Until run 18's `make signoff` ends SIGNOFF PASS with the
-project's own checks, the design is not signed off. Its sign-off run will also be the first on
-the bench with the hazards run, and its record replaces `runs/signoff.csv`, which still holds
+Run 17 is the layout of the mended RTL with the core sized again. Run 18, the same RTL at the
+frozen outline, was stopped after global placement at an SLVT share of 29.5%, and run 19 is the
+layout of this commit's RTL and flow. Until a `make signoff` of this commit ends SIGNOFF PASS with
+the project's own checks, the design is not signed off. That sign-off run will also be the first
+on the bench with the hazards run, and its record replaces `runs/signoff.csv`, which still holds
 run 16's figures.
 
 The bench's `test=hazards` run checks the four mends: a younger store behind an older late
@@ -82,10 +87,12 @@ Open items and listed weaknesses:
   check of its sign-off run. The flow at this commit keeps the frozen outline (33,181 um2 at run
   18's floorplan), but no layout of it has been signed off yet.
 * Open: no hand-off views of a layout of the current RTL. `make views` wrote run 16's.
+* Open: the CI floorplan check fails on a global placement of 4273c37's RTL (SLVT 29.5%). It has
+  not been run on a placement of this commit's RTL, whose synthesis maps 29.9% of cells to SLVT
+  where run 17's mapped 38%.
 * Run 17's margins are thinner than run 16's in three places: the worst slew is 314.5 ps against
-  320 at SS (`_118224_/B`), the VSS drop 2.39% against 2.4%, and SLVT 27.0% against 28%.
-  Synthesis of the mended RTL maps 38% of its cells to SLVT where the RTL before gave 27.5% with
-  the same tools (runs/run17.rst).
+  320 at SS (`_118224_/B`), the VSS drop 2.39% against 2.4%, and SLVT 27.0% against 28%
+  (runs/run17.rst).
 * About 3,000 of the hold delay cells sit on SI paths between flops on one clock leaf, whose hold
   slack before repair lies between +12.8 and +15 ps, under the flow's one 15 ps hold margin.
   Ordering the chains by clock leaf after the tree took the hold cells from 9,309 to 7,757 in run
