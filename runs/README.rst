@@ -63,6 +63,8 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 17     4273c37      24      ECO             96,393           +12.1      0           +6.1    --        0     14 swaps, 51.1% util
 17     4273c37      24      sign-off, func  --               +12.1      0           +15.4   --        --    FAIL: die 33,220 um2
 18     4273c37      24      global place    --               --         --          --      --        --    stopped: SLVT 29.5%
+19     6aa79f8      24      detailed place  --               -31.6      --          --      --        --    46.1% util at floorplan
+19     6aa79f8      24      global route    --               +4.1       0           +15.0   0         --    SLVT 21.4% placed
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -77,7 +79,8 @@ Records
   from ``rst_n`` timed in capture. Its sign-off run failed only the die area, because the core
   was sized again from the grown cell area. Run 18, with the frozen outline, was stopped after
   global placement at an SLVT share of 29.5%, which the late-store register's index decode in
-  the S2 decision had raised.
+  the S2 decision had raised. Run 19, with the late store's MSHR one-hot in flops, has no record
+  yet: its rows are the stages' own reports, taken while its detailed routing ran.
 * ``run16.rst``: run 15's flow built again from a clean checkout on a new machine, with the
   same layout, and its full sign-off run with ``--record``.
 * ``run15.rst``: the slew miss of run 14 traced to a SPEF read that reached one corner and to

@@ -16,9 +16,10 @@ built by `make signoff` from a clean checkout, passes every sign-off check but o
 sized again from the grown cell area, and the die of 33,220 um2 misses the frozen outline's limit
 of 33,200 um2. The flow now keeps the frozen outline (`CORE_OUTLINE`, 5235b7e), and the late-store
 register keeps its MSHR one-hot in flops (6aa79f8), which takes the SLVT share of synthesis from
-38% back to 29.9%. Run 19 builds 6aa79f8 by `make signoff` from a clean checkout. It had not ended
-when this commit was made, so nothing here rests on it. Run 16 signed off the RTL before the mends
-(runs/run16.rst).
+38% back to 29.9%. Run 19 builds 6aa79f8 by `make signoff` from a clean checkout. When this commit
+was made it was in detailed routing, after a global route with no overflow and +4.1 ps of setup
+(against +24.2 ps in run 17), so nothing here rests on it. Run 16 signed off the RTL before the
+mends (runs/run16.rst).
 
 ## Targets and results
 
@@ -87,9 +88,12 @@ Open items and listed weaknesses:
   check of its sign-off run. The flow at this commit keeps the frozen outline (33,181 um2 at run
   18's floorplan), but no layout of it has been signed off yet.
 * Open: no hand-off views of a layout of the current RTL. `make views` wrote run 16's.
-* Open: the CI floorplan check fails on a global placement of 4273c37's RTL (SLVT 29.5%). It has
-  not been run on a placement of this commit's RTL, whose synthesis maps 29.9% of cells to SLVT
-  where run 17's mapped 38%.
+* The CI floorplan check failed on run 18's global placement of 4273c37's RTL (SLVT 29.5%). On
+  run 19's global placement of this commit's RTL it passes (SLVT 21.4%, 46.1% at the floorplan),
+  and the early sign-off run passes on that database.
+* Run 19 reaches global route with +4.1 ps of setup where run 17 had +24.2 ps, because synthesis
+  now maps fewer cells to SLVT. Runs 14 to 17 lost 20 to 40 ps between global and detailed route,
+  so run 19's routed setup depends on the final ECO's threshold-voltage swaps.
 * Run 17's margins are thinner than run 16's in three places: the worst slew is 314.5 ps against
   320 at SS (`_118224_/B`), the VSS drop 2.39% against 2.4%, and SLVT 27.0% against 28%
   (runs/run17.rst).
