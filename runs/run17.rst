@@ -29,6 +29,7 @@ Global route, hold buffers                  130                     229
 Detailed route, violations by pass          45,923, 9,091, 7,636,   46,206, 9,993, 7,983,
                                             247, 24, 4, 4, 0        338, 21, 4, 4, 0
 Detailed route, wire                        985,797 um              994,695 um
+Routed, extracted, setup WNS                 +0.35 ps                -9.62 ps
 ECO                                         13 swaps, +10.82 ps     14 swaps, +12.11 ps
 ECO check, hold at FF                       PASS, +3.19 ps          PASS, +6.05 ps
 ==========================================  ======================  ======================
