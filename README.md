@@ -91,9 +91,9 @@ Open items and listed weaknesses:
 * The CI floorplan check failed on run 18's global placement of 4273c37's RTL (SLVT 29.5%). On
   run 19's global placement of this commit's RTL it passes (SLVT 21.4%, 46.1% at the floorplan),
   and the early sign-off run passes on that database.
-* Run 19 reaches global route with +4.1 ps of setup where run 17 had +24.2 ps, because synthesis
-  now maps fewer cells to SLVT. Runs 14 to 17 lost 23 to 43 ps of setup between global route and the routed extraction,
-  so run 19's routed setup depends on the final ECO's threshold-voltage swaps.
+* Run 19 reaches global route with +4.1 ps of setup where run 17 had +24.2 ps, because synthesis now
+  maps fewer cells to SLVT. Runs 14 to 17 lost 23 to 43 ps of setup between global route and the
+  routed extraction, so run 19's routed setup depends on the final ECO's threshold-voltage swaps.
 * Run 17's margins are thinner than run 16's in three places: the worst slew is 314.5 ps against
   320 at SS (`_118224_/B`), the VSS drop 2.39% against 2.4%, and SLVT 27.0% against 28%
   (runs/run17.rst).
