@@ -9,8 +9,8 @@ database, and DRC is the detailed router's count at its end. Area is the placed 
 macro area. The detailed-route row is the flow's final report, on its constraints with both corners
 and extracted parasitics; from run 15 on, the detailed-route and ECO rows are the ECO's sessions,
 which read the SPEF once for each corner (runs/run15.rst). The sign-off rows are the func mode at SS from the full sign-off runs; hold
-at FF was +1.0 ps in run 9, +7.7 ps in run 13, +8.3 ps in run 14, +3.2 ps in run 16 and +6.1 ps
-in run 17.
+at FF was +1.0 ps in run 9, +7.7 ps in run 13, +8.3 ps in run 14, +3.2 ps in run 16, +6.1 ps
+in run 17 and +9.6 ps in run 19.
 
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS         Hold    Overflow  DRC   Area (um2)
@@ -65,6 +65,9 @@ Run    RTL          MSHRs   Stage reached   Cells            WNS        TNS     
 18     4273c37      24      global place    --               --         --          --      --        --    stopped: SLVT 29.5%
 19     6aa79f8      24      detailed place  --               -31.6      --          --      --        --    46.1% util at floorplan
 19     6aa79f8      24      global route    --               +4.1       0           +15.0   0         --    SLVT 21.4% placed
+19     6aa79f8      24      detailed route  --               -26.8      -453        +9.0    --        0     51.6% util
+19     6aa79f8      24      ECO             97,494           +10.0      0           +9.0    --        0     114 swaps
+19     6aa79f8      24      sign-off, func  --               +10.0      0           +25.7   --        --    SIGNOFF PASS
 =====  ===========  ======  ==============  ===============  =========  ==========  ======  ========  ====  ===============
 
 Records
@@ -75,12 +78,15 @@ Records
   clock tree and the first placement of the current RTL.
 * ``clock_tree.rst``: runs 4, 6, 7 and 8, the SRAM input hold after the tree and the HB cells.
 * ``power_grid.rst``: the grid trials on run 9's layout that chose run 10's grid.
+* ``run19.rst``: the mended RTL with the late store's MSHR one-hot in flops, at the frozen
+  outline, through ``make signoff`` (resumed from its saved global-route database after the
+  machine's session ended in detailed routing): SIGNOFF PASS and the own checks, and the
+  hand-off views.
 * ``run17.rst``: the first layout of the store-order, late-store, APB and park mends, with hold
   from ``rst_n`` timed in capture. Its sign-off run failed only the die area, because the core
   was sized again from the grown cell area. Run 18, with the frozen outline, was stopped after
   global placement at an SLVT share of 29.5%, which the late-store register's index decode in
-  the S2 decision had raised. Run 19, with the late store's MSHR one-hot in flops, has no record
-  yet: its rows are the stages' own reports, taken while its detailed routing ran.
+  the S2 decision had raised.
 * ``run16.rst``: run 15's flow built again from a clean checkout on a new machine, with the
   same layout, and its full sign-off run with ``--record``.
 * ``run15.rst``: the slew miss of run 14 traced to a SPEF read that reached one corner and to
@@ -109,11 +115,11 @@ Records
 
 ``placed.png`` is run 5's detailed placement, drawn by ``scripts/layout_picture.py`` from the
 database's DEF. ``run12_global_route.png`` is run 12's ``5_1_grt.odb``, drawn the same way from its
-DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 17's routed block after the ECO, the flow's own ``final_routing`` picture
+DEF (``write_def``), without a congestion overlay since its global route had no overflow. ``routed.png`` is run 19's routed block after the ECO, the flow's own ``final_routing`` picture
 from its final report, scaled to 900 pixels with ImageMagick's ``convert``. ``layout.png``, in the
 project's README, is the same report's ``final_placement`` picture, scaled to 640 pixels and 32
 colours the same way.
 
-``signoff.csv`` holds the main figures of the last full sign-off run, written by
-``signoff run signoff/sebastopol_mshr.toml --record`` (run 13 built again); later runs' ``record``
-check compares with it.
+``signoff.csv`` holds the main figures of the last full sign-off run, run 19's, written by
+``signoff run signoff/sebastopol_mshr.toml --record``; later runs' ``record`` check compares with
+it.

@@ -7,29 +7,20 @@ each fill with them, writes the result into the L1 array and answers the loads p
 also carries the texture unit's 576-bit bus through two pipeline stages. It is one flat block in
 ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) with nine SRAMs, full scan and memory BIST through a TAP.
 
-![Run 17 after the ECO: the nine SRAMs, and the pin bands on the four edges](runs/layout.png)
+![Run 19 after the ECO: the nine SRAMs, and the pin bands on the four edges](runs/layout.png)
 
-The design is **not signed off** at this commit. The RTL now carries four mends (store order
-behind a late store, the late store's wait under a new `LATE_WAIT`, unaligned APB writes, and
-the park stop), and capture mode times hold from `rst_n`. Run 17, the first layout of that RTL,
-built by `make signoff` from a clean checkout, passes every sign-off check but one: its core was
-sized again from the grown cell area, and the die of 33,220 um2 misses the frozen outline's limit
-of 33,200 um2. The flow now keeps the frozen outline (`CORE_OUTLINE`, 5235b7e), and the late-store
-register keeps its MSHR one-hot in flops (6aa79f8), which takes the SLVT share of synthesis from
-38% back to 29.9%. Run 19 builds 6aa79f8 by `make signoff` from a clean checkout. When this commit
-was made it was in detailed routing, after a global route with no overflow and +4.1 ps of setup
-(against +24.2 ps in run 17), so nothing here rests on it. Run 16 signed off the RTL before the
-mends (runs/run16.rst).
+The design is **signed off** by run 19: `make signoff SIGNOFF_ARGS="--record -j 14"` of a clean
+checkout of 6aa79f8, whose RTL, bench, constraints and flow are those of this commit, ends SIGNOFF
+PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable) and
+the project's own checks pass on its ECO database. The RTL carries the four mends of store order
+behind a late store, the late store's wait under a new `LATE_WAIT`, unaligned APB writes and the
+park stop, and capture mode times hold from `rst_n`. Run 19 stopped in detailed routing when the
+machine's session ended and was resumed from its own saved global-route database by the rest of
+`make signoff`'s recipe, in the same checkout (runs/run19.rst).
 
 ## Targets and results
 
-The figures are from run 17, built by `make signoff SIGNOFF_ARGS="--record -j 14"` in a clean
-checkout of 4273c37 and brought to b79e9c8 (documents and the capture constraints only) before
-its full sign-off run, unless a row says otherwise. Run 17's RTL decodes the late-store
-register's index where this commit's RTL has flops, and its core is sized again where this
-commit's flow keeps the outline. Bench figures and bench runs are from the
-bench at this commit, which has a ninth run (`test=hazards`) that run 17's sign-off run did not
-have.
+The figures are from run 19 (runs/run19.rst) unless a row says otherwise.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
@@ -37,25 +28,25 @@ have.
 | Fill sectors per kcycle, sustained | at least 1000 | 1000 | bench run `test=workload`, sign-off run |
 | Fill arrival to L1 write | at most 5 cycles | 3 cycles | bench figure `fill_latency_max`, sign-off run; the bench fails above 5 |
 | Memory BIST, idle block | under 5,000 cycles | 1,800 cycles | bench run `test=bist`, sign-off run; the bench fails on any other count |
-| Cells | about 50,000, ceiling 100,000 | 86,881 after synthesis, 96,393 placed | sign-off run |
+| Cells | about 50,000, ceiling 100,000 | 86,887 after synthesis, 97,494 placed | sign-off run |
 | MSHRs | 24 to 32 | 24 | runs/trial_synthesis.rst |
-| Die area | at most 33,200 um2 | **33,220 um2 (229.122 x 144.99 um), missed**; 33,181 um2 (228.852 x 144.99 um) at the frozen outline | sign-off run; the flow's floorplan log of run 18 |
-| Setup at SS, func, capture, bist, tap | WNS at least 0 | +12.1 ps (func, capture and tap; +12.4 ps bist) | sign-off run |
-| Setup at SS in shift, and at TT and FF | WNS at least 0 | +789.9 ps shift, +170.0 ps TT, +243.2 ps FF | sign-off run |
-| Hold at SS, TT and FF, every mode | at least 0 | +6.1 ps at FF (+9.3 ps in bist), +13.2 ps at TT, +15.4 ps at SS | sign-off run |
-| Slew and capacitance | Liberty's limits (320 ps) | every pin met: worst slew 314.5 ps at SS, 306.6 ps at FF; worst load 20.9 fF of 23.04 | sign-off run |
-| Clock | slew at most 60 ps at TT | 23.9 ps; skew 38.3 ps, port registers within 20.9 ps, insertion 334 ps at SS | sign-off run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off run; again on this commit's bench (`signoff run --only mutants`) |
-| Coverage of lines and branches | 90% | 99.76% and 99.75% | sign-off run; again on this commit's bench |
-| Gate-level bench runs | every run passes on the final netlist | 16 of 16 (fill latency and BIST count asserted); the hazards run not yet at gate level | sign-off run |
-| Utilization | 46% at the floorplan | 46% at the floorplan, 51.1% routed | sign-off run, the flow's reports |
-| SLVT share | at most 28% of cells | 27.0% of 96,393 cells; the floorplan check on run 18's global placement failed at 29.5%, and synthesis of this commit's RTL maps 29.9% | `make own-checks` on the ECO's `6_final.odb`, inside `make signoff`; runs/run17.rst |
-| Scan chains | 16, lengths within 1% | 16 of 795 or 796 flops, 0.13% apart; shift simulation of every chain passes | `make own-checks`, inside `make signoff` |
+| Die area | at most 33,200 um2 | 33,181 um2 (228.852 x 144.99 um), the frozen outline | sign-off run |
+| Setup at SS, func, capture, bist, tap | WNS at least 0 | +10.0 ps in each | sign-off run |
+| Setup at SS in shift, and at TT and FF | WNS at least 0 | +806.3 ps shift, +155.5 ps TT, +223.6 ps FF | sign-off run |
+| Hold at SS, TT and FF, every mode | at least 0 | +9.6 ps at FF (+9.9 ps in bist), +18.7 ps at TT, +25.7 ps at SS | sign-off run |
+| Slew and capacitance | Liberty's limits (320 ps) | every pin met: worst slew 292.9 ps at SS, 292.0 ps at FF; worst load 15.6 fF of 23.04 | sign-off run |
+| Clock | slew at most 60 ps at TT | 32.0 ps; skew 57.1 ps, port registers within 20.2 ps, insertion 339 ps at SS | sign-off run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off run |
+| Coverage of lines and branches | 90% | 99.76% and 99.75% | sign-off run |
+| Gate-level bench runs | every run passes on the final netlist | 18 of 18: the nine runs, `test=hazards` among them, on the synthesized and the final netlist (fill latency and BIST count asserted) | sign-off run |
+| Utilization | 46% at the floorplan | 46% at the floorplan, 51.6% routed | sign-off run, the flow's reports |
+| SLVT share | at most 28% of cells | 20.3% of 97,494 cells; 29.9% after synthesis, 21.4% after global placement | `make own-checks` on the ECO's `6_final.odb`, inside `make signoff`; runs/run17.rst and runs/run19.rst |
+| Scan chains | 16, lengths within 1% | 16 of 796 or 797 flops, 0.13% apart; shift simulation of every chain passes (3,230 shift cycles) | `make own-checks`, inside `make signoff` |
 | Four-state reset | no control output unknown after reset | passes | `make own-checks`, inside `make signoff` |
-| Routing | M2 to M7, no DRC | 0 router violations, 994,695 um of wire; DRC (the deck's 258 rules) and LVS pass | sign-off run |
-| Static IR drop | 2.4% at workload power | 2.27% VDD (15.9 mV), 2.39% VSS (16.7 mV) at 120.6 mW | sign-off run |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written for run 16 only (`make views`, 948 s); not yet written for a layout of the current RTL | `make views` on run 16 |
-| Sign-off in five modes at SS and FF | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass, `goals` fails on the die area alone; frozen, antenna, rebuilt, levels, faults and record not applicable | `make signoff SIGNOFF_ARGS="--record -j 14"`, run 17 (runs/run17.rst) |
+| Routing | M2 to M7, no DRC | 0 router violations, 1,026,120 um of wire; DRC (the deck's 258 rules) and LVS pass | sign-off run |
+| Static IR drop | 2.4% at workload power | 2.37% VDD (16.6 mV), 2.13% VSS (14.9 mV) at 120.9 mW | sign-off run |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written for run 19 (`make views THREADS=4`, 528 s), each corner in a session of its own | `make views` on run 19 |
+| Sign-off in five modes at SS and FF | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | `make signoff SIGNOFF_ARGS="--record -j 14"`, run 19 (runs/run19.rst) |
 
 The gate-level bench runs carry the fill-latency and BIST figures to the routed netlist: the bench
 fails a fill written later than 5 cycles after it arrives, and a BIST run of other than 1,800
@@ -63,12 +54,9 @@ cycles. Timing that rests on the SRAMs is an estimate, because their models are 
 
 ## Status
 
-Run 17 is the layout of the mended RTL with the core sized again. Run 18, the same RTL at the
-frozen outline, was stopped after global placement at an SLVT share of 29.5%, and run 19 is the
-layout of this commit's RTL and flow. Until a `make signoff` of this commit ends SIGNOFF PASS with
-the project's own checks, the design is not signed off. That sign-off run will also be the first
-on the bench with the hazards run, and its record replaces `runs/signoff.csv`, which still holds
-run 16's figures.
+Run 19 signs off this commit's RTL, bench, constraints and flow. Its figures replace run 17's,
+the layout of the same mends with the core sized again, whose die of 33,220 um2 missed the frozen
+outline's 33,200 um2; the flow now keeps that outline. `runs/signoff.csv` holds run 19's record.
 
 The bench's `test=hazards` run checks the four mends: a younger store behind an older late
 store at four settings, the late store's deadline while `LATE_WAIT` rises from 4 to 15 across
@@ -84,32 +72,28 @@ and checks its own result, and the integration note (doc/integration.rst).
 
 Open items and listed weaknesses:
 
-* Open: the die area. Run 17's die of 33,220 um2 misses the limit of 33,200 um2, the only failed
-  check of its sign-off run. The flow at this commit keeps the frozen outline (33,181 um2 at run
-  18's floorplan), but no layout of it has been signed off yet.
-* Open: no hand-off views of a layout of the current RTL. `make views` wrote run 16's.
-* The CI floorplan check failed on run 18's global placement of 4273c37's RTL (SLVT 29.5%). On
-  run 19's global placement of this commit's RTL it passes (SLVT 21.4%, 46.1% at the floorplan),
-  and the early sign-off run passes on that database.
-* Run 19 reaches global route with +4.1 ps of setup where run 17 had +24.2 ps, because synthesis now
-  maps fewer cells to SLVT. Runs 14 to 17 lost 23 to 43 ps of setup between global route and the
-  routed extraction, so run 19's routed setup depends on the final ECO's threshold-voltage swaps.
-* Run 17's margins are thinner than run 16's in three places: the worst slew is 314.5 ps against
-  320 at SS (`_118224_/B`), the VSS drop 2.39% against 2.4%, and SLVT 27.0% against 28%
-  (runs/run17.rst).
+* Run 19 was not built in one piece: the machine's session ended in its detailed routing, and the
+  rest of `make signoff`'s recipe ran from its saved global-route database in the same checkout
+  and build (runs/run19.rst). No uninterrupted `make signoff` of this commit has been run.
+* The VDD drop is 2.37% against the limit of 2.4%, at a hold cell beside staging data SRAM 0.
+  Run 17 had 2.27% on VDD; nothing in run 19 was changed to move it.
+* Run 19's routed setup rests on the final ECO: global route had +4.1 ps, the routed extraction
+  -26.8 ps, and 114 threshold-voltage swaps took it to +10.0 ps. Synthesis of the mended RTL
+  maps 29.9% of its cells to SLVT, above the 28% limit of the final share, which the placed
+  design then meets at 20.3%.
 * About 3,000 of the hold delay cells sit on SI paths between flops on one clock leaf, whose hold
   slack before repair lies between +12.8 and +15 ps, under the flow's one 15 ps hold margin.
   Ordering the chains by clock leaf after the tree took the hold cells from 9,309 to 7,757 in run
   14 (runs/run14.rst).
-* Hold at FF is met by +6.1 ps, on the path from `stores.stage_data[200]` to `wdata_in[8]` of
-  staging data SRAM 3, whose 50 ps hold time comes from a typical-only model (the SDC derates the
+* Hold at FF is met by +9.6 ps, on the path from `loads.park_record[93]` to `wd_in[29]` of
+  parked-record SRAM 1, whose hold time comes from a typical-only model (the SDC derates the
   SRAMs' delays, not their checks). That margin is an estimate and small.
 * The flow's own final report reads the routed SPEF once with both corners loaded, and gives
-  +3.3 ps of hold where the ECO's sessions, which read it once for each corner, and the sign-off
-  run give +6.1 ps at FF (runs/run15.rst). The ECO's sessions decide; the final report's hold
-  figure is not used.
-* The static drop is taken of 0.7 V, the typical corner's supply. The same 16.7 mV would be 2.65%
-  of the slow corner's 0.63 V (doc/integration.rst).
+  +7.7 ps of hold in run 19 where the ECO's sessions, which read it once for each corner, give
+  +9.0 ps and the sign-off run +9.6 ps at FF (runs/run15.rst). The ECO's sessions decide; the
+  final report's hold figure is not used.
+* The static drop is taken of 0.7 V, the typical corner's supply. Run 19's 16.6 mV on VDD would be
+  2.63% of the slow corner's 0.63 V (doc/integration.rst).
 * The hazards run's late-store case finds the old fault only where one of its 40 offsets puts the
   new `LATE_WAIT` reaching the core just after the victim store's S2 decision (7 of the 40 on the
   RTL before the mends). It fails on its own if no offset falls on each side of that decision,
