@@ -13,11 +13,13 @@ review. Row R4a is the review of the port added for R4.
 The testbench runs named below are among the nine runs of the bench check
 (workload, random with seeds 1 and 2, resets, limits, bist, review, timing
 and hazards), and all nine pass on the current RTL. Covers that need routed
-timing, power, IR drop or the project's own checks name run 16, the last run
-that signed the design off, on the RTL before the store-order mends. Its
-full sign-off run ends SIGNOFF PASS, and ``make own-checks`` passes inside
-its ``make signoff``. Run 17, the first layout of the mended RTL, meets each
-of these covers again and fails only the die area (runs/run17.rst).
+timing, power, IR drop or the project's own checks name run 19, the run that
+signs off the current RTL with the store-order mends. It was built by ``make
+signoff`` from a clean checkout and, after the machine's session ended in
+detailed routing, finished from its own global-route database by the rest of
+that target's steps (runs/run19.rst). Its full sign-off run ends SIGNOFF
+PASS, and ``make own-checks`` passes on the same ECO database. Run 16 signed
+off the RTL before the mends.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +123,9 @@ of these covers again and fails only the die area (runs/run17.rst).
      - Fixed
      - Review run, ``rst_n`` alone and ``trst_n`` alone after a run start
        nothing and the next access is taken, and a run goes on through
-       ``trst_n``. Resets run, ``trst_n`` alone in traffic. In run 16 the
+       ``trst_n``. Resets run, ``trst_n`` alone in traffic. In run 19 the
        four-state reset simulation (``xprop_reset``) passes in ``make
-       own-checks`` inside ``make signoff``.
+       own-checks`` on the final database.
    * - B1
      - Static IR drop was not shown to meet 3% at about 3 W/mm\ :sup:`2`
        with each rail's bumps 71 um apart.
@@ -134,8 +136,8 @@ of these covers again and fails only the die area (runs/run17.rst).
        and M9 carry 2 um pairs, eight to the bump pitch. Sign-off holds the
        drop to 2.4% at the workload's power.
      - Fixed
-     - Run 16's full sign-off run, static drop 2.08% on VDD (14.5 mV) and
-       2.24% on VSS (15.7 mV) at 120.1 mW, against 2.4%.
+     - Run 19's full sign-off run, static drop 2.37% on VDD (16.6 mV) and
+       2.13% on VSS (14.9 mV) at 120.9 mW, against 2.4%.
    * - B2
      - Compare and pick in one wakeup cycle take about 1,030 ps against
        915 ps.
@@ -144,8 +146,8 @@ of these covers again and fails only the die area (runs/run17.rst).
        next cycle (about 600 ps) and registers the index. A load parking in
        F3 is bypassed into its ready flop.
      - Fixed
-     - Run 16's full sign-off run, setup met in every mode at SS (worst
-       +10.8 ps), the picker loop included. The pipeline model includes the
+     - Run 19's full sign-off run, setup met in every mode at SS (worst
+       +10.0 ps), the picker loop included. The pipeline model includes the
        split.
    * - B3
      - ``lsu_ld_ready`` from a flop cannot stall a park write that loses the
@@ -167,9 +169,9 @@ of these covers again and fails only the die area (runs/run17.rst).
      - The specification derives logic time and the port figures from the
        Liberty values. No clock gate takes its enable from a port.
      - Fixed
-     - Run 16's full sign-off run, port budgets and setup met in every mode
-       at SS, with the port registers' clock arrivals within 29.7 ps of one
-       another against the 30 ps that the figures allow.
+     - Run 19's full sign-off run, port budgets and setup met in every mode
+       at SS, with the port registers' clock arrivals within 20.2 ps of
+       their mean against the 30 ps that the figures allow.
    * - B5
      - 606 store and load pins do not fit the middle third of the north edge
        on M7.
@@ -178,8 +180,8 @@ of these covers again and fails only the die area (runs/run17.rst).
        on M5.
      - Fixed
      - ``make check-floorplan`` in the CI flow holds pin sides and layers.
-       In run 16 the floorplan check passes on the final database inside
-       ``make signoff``.
+       In run 19 the floorplan check passes on the final database in ``make
+       own-checks``.
    * - R1
      - A miss accepted into a skid or port register waits there (parking
        full or S2 waiting for an MSHR) while its MSHR retires. It then
@@ -256,7 +258,7 @@ of these covers again and fails only the die area (runs/run17.rst).
      - The mask element (write under alternating masks, read back after
        each) runs on all five masked register files, adding 512 cycles.
      - Fixed
-     - BIST run on good macros, 1,800 cycles on an idle block and 1,889
+     - BIST run on good macros, 1,800 cycles on an idle block and 1,911
        under traffic. No test plants a mask defect, because that needs a
        faulty macro model, which the testbench cannot plant.
    * - R6
@@ -299,8 +301,8 @@ of these covers again and fails only the die area (runs/run17.rst).
        lies just under the flow's one 15 ps hold margin, because the flow's
        repair takes one margin for every path.
      - Fixed, hold cells listed
-     - Run 16's full sign-off run, hold met in every mode at SS, TT and FF
-       (worst +3.2 ps at FF) with 7,712 HB cells. runs/clock_tree.rst,
+     - Run 19's full sign-off run, hold met in every mode at SS, TT and FF
+       (worst +9.6 ps at FF) with 7,697 HB cells. runs/clock_tree.rst,
        runs/first_pass.rst, runs/run14.rst.
    * - T1
      - Found by the clock tree of run 8. The worst setup paths (30 to 37 ps
@@ -315,4 +317,4 @@ of these covers again and fails only the die area (runs/run17.rst).
        one more request waits when L2 stalls.
      - Fixed
      - Bench: all runs pass, with ``l2_req_ready`` random in the random runs.
-       Run 16's full sign-off run, setup met in every mode at SS.
+       Run 19's full sign-off run, setup met in every mode at SS.

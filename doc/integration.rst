@@ -83,17 +83,17 @@ pads then lie over the block, partly at its south and west edges, among them a p
 staging bank and a pair over the parked-load row. Sign-off feeds each pad as source points on
 the M9 straps under it (``signoff/sebastopol_mshr.toml``, section ``power``).
 
-The figures below come from the full sign-off run on run 16's final database, at the typical
+The figures below come from the full sign-off run on run 19's final database, at the typical
 corner with the activity of the testbench's sustained workload (one store and one fill sector
-per cycle with wakeups).
+per cycle with wakeups). Each part is rounded to 0.1 mW on its own.
 
 =========================================================  ==========
 Part                                                       Power
 =========================================================  ==========
-Standard cells                                             47.2 mW
+Standard cells                                             47.9 mW
 SRAMs, their Liberty figures                               41.4 mW
 SRAMs, 3.5 mW added to each of the nine                    31.5 mW
-Total at the workload                                      120.1 mW
+Total at the workload                                      120.9 mW
 =========================================================  ==========
 
 Sign-off counts each SRAM at its Liberty figure plus 3.5 mW, 72.9 mW for the nine, where the
@@ -102,17 +102,17 @@ specification takes 3.5 mW each (31.5 mW). The drop below is pessimistic by that
 =====  ===============  ====================  =====================  =================
 Rail   Worst drop       At the workload       At 1.25 x workload     Left of the 3%
 =====  ===============  ====================  =====================  =================
-VDD    14.5 mV          2.08%                 2.60%                  0.40%
-VSS    15.7 mV          2.24%                 2.80%                  0.20%
+VDD    16.6 mV          2.37%                 2.96%                  0.04%
+VSS    14.9 mV          2.13%                 2.66%                  0.34%
 =====  ===============  ====================  =====================  =================
 
 Percentages are of the 0.7 V supply that the check uses. Static drop scales with current, so
-the 1.25 column is the workload figure times 1.25. The worst VDD point is a hold cell beside
-staging data SRAM 0 at (105.7, 53.7) um, and the worst VSS point a flop of staging data SRAM 2's
-test collar at (138.9, 54.0) um. The block's own limit is 2.4% at the workload, which it meets. The drops of
-the levels above add to it, so the bumps, package and any metal above M9 share the 0.20% that
-is left on the worse rail. A run with the SRAMs at the specification's 3.5 mW each would leave more, but it has
-not been made.
+the 1.25 column is the workload figure times 1.25. The worst VDD point is a hold cell on an
+input of staging data SRAM 0 at (105.7, 54.3) um, and the worst VSS point the clock buffer of
+staging data SRAM 2 at (139.7, 54.0) um. The block's own limit is 2.4% at the workload, which it
+meets. The drops of the levels above add to it, so the bumps, package and any metal above M9
+share the 0.04% that is left on the worse rail (VDD). A run with the SRAMs at the
+specification's 3.5 mW each would leave more, but it has not been made.
 
 Obligations of the neighbours
 =============================
@@ -162,21 +162,21 @@ Scan
 The netlist has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 crosses from the TAP
 clock to the APB clock and then to the core clock, and chains 1 to 15 are on ``clk`` alone. Each
 ``scan_out`` is gated by ``test_mode`` and is 0 outside test. The table is the chain report of
-run 16's clock-tree stage, whose final ECO database the views come from, and the scan shift
+run 19's clock-tree stage, whose final ECO database the views come from, and the scan shift
 simulation of that database passes on all 16.
 
 ==========  ======  =======  ===================  ============  ================
 Chains      Flops   Lockups  Clocks in order      Shift cycles  At ``scan_out``
 ==========  ======  =======  ===================  ============  ================
-0           795     2        tck, pclk, clk       794           inverted
-1 to 10     795     0        clk                  795           inverted
-11 to 15    794     0        clk                  794           true
+0           797     2        tck, pclk, clk       796           inverted
+1 to 13     797     0        clk                  797           inverted
+14, 15      796     0        clk                  796           true
 ==========  ======  =======  ===================  ============  ================
 
 The scan flop ``SDFH`` has only an inverted output, so a chain with an odd number of flops
 returns its data inverted. Chain 0 starts with 43 ``tck`` flops, of which the first (``tap_tdo``)
 is clocked on the falling edge, so the chain needs one shift cycle less than it has flops. A
-lockup latch on ``tck`` follows, then 87 ``pclk`` flops, a latch on ``pclk``, and 665 ``clk``
+lockup latch on ``tck`` follows, then 87 ``pclk`` flops, a latch on ``pclk``, and 667 ``clk``
 flops. Each latch is clocked by the flop that launches into it and adds no shift cycle. The
 flow orders each clock segment again by clock leaf after the tree is built, so the order can
 change from run to run. Patterns therefore take the member order from
@@ -189,7 +189,7 @@ port straight through, so the tester owns ``rst_n``, ``presetn`` and ``trst_n``.
 1. Set ``test_mode`` to 1 and hold it for the whole test. Hold the three resets high while
    shifting.
 2. Drive ``clk``, ``pclk`` and ``tck`` from one 100 MHz source in phase.
-3. Set ``scan_en`` to 1 and shift 795 cycles. Change ``scan_in`` within 2 ns after each rising
+3. Set ``scan_en`` to 1 and shift 797 cycles. Change ``scan_in`` within 2 ns after each rising
    edge, and strobe ``scan_out`` in the last 2 ns before the next one. Shorter chains take
    leading don't-care bits.
 4. Set ``scan_en`` to 0 with the clocks at the shift rate. The test controls are timed to one
