@@ -663,7 +663,7 @@ element adds 4 per word, 512 cycles. With the start, the drain check of an
 idle block and the flush of the read pipeline, a run takes 1,800 cycles from
 the synchronized request (the testbench figure ``bist_cycles``), against the
 limit of 5,000 on the routed netlist. Started under traffic, the run also
-counts the drain, 1,889 cycles in the testbench's run.
+counts the drain, 1,911 cycles in the testbench's run ``test=bist``.
 
 Power
 -----
