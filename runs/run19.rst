@@ -136,8 +136,9 @@ SRAM's address). The worst hold at FF (+9.6 ps) runs from ``loads.park_record[93
 ``wd_in[29]`` of parked-record SRAM 1, whose hold time comes from a typical-only model; in bist
 mode the worst is +9.9 ps from the port ``lsu_ld_line[38]``. The worst VDD point (16.6 mV, 2.37%)
 is a hold cell beside staging data SRAM 0 at (105.7, 54.3) um, and the worst VSS point (14.9 mV)
-the clock buffer of SRAM 6. Against run 17 the slew and VSS margins grew and the VDD margin
-shrank to 0.03 points (2.37% against 2.4%). Nothing was changed to move them.
+``sram_clock_buffer_6``, the clock buffer of staging data SRAM 2. Against run 17 the slew and
+VSS margins grew and the VDD margin shrank to 0.03 points (2.37% against 2.4%). Nothing was
+changed to move them.
 
 Hand-off views
 ==============
