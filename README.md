@@ -129,12 +129,12 @@ The run history is in runs/README.rst.
 | `make views` | the hand-off views of the ECO's final database: GDS, LEF, netlist, SPEF, an SDC per mode and Liberty per corner, each corner in a session of its own |
 | `make own-checks DATABASE=...` | the project's own checks: scan shift through every chain, four-state reset, SLVT share, floorplan |
 
-The test command is `make ci`; `.ci/run` installs pytest and calls it. Its bench group runs the
-lock, design, bench, mutants and coverage checks. From a fresh clone, with an
-empty HOME and only PATH set, `.ci/run` passed in 2,664 s (44 minutes) at commit b70181a, while
-`make signoff` ran synthesis and placement on the same 15 cores; at f914041, beside a full
-sign-off run on twelve cores, it had taken 1,049 s. The aim is 20 minutes, and it has not been
-timed on an idle machine.
+The test command is `make ci`; `.ci/run` installs pytest (by pip, or the distribution's
+`python3-pytest` where the interpreter refuses pip) and calls it. Its bench group runs the lock,
+design, bench, mutants and coverage checks. From a fresh clone of 0f287fa with this `.ci/run`,
+an empty HOME and only the system directories on PATH (so the Debian interpreter, which refuses
+pip), `.ci/run` passed in 1,083 s (18 minutes, the package install included) on an otherwise idle
+machine of 15 cores. The aim is 20 minutes.
 
 ## Tools
 
