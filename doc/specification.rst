@@ -573,7 +573,7 @@ bank and over the parked-load row, the two hottest areas. Each bump is given
 to sign-off as source points spread across its pad on the M9 straps. The
 limit is 2.4% (see Budgets). The present grid was chosen from trials on run
 9's layout (``runs/power_grid.rst``), where it read 1.7% on both rails. Run
-16, the run that signs the design off, meets the limit on both rails (the
+19, the run that signs the design off, meets the limit on both rails (the
 integration note, section Power and IR drop, gives the figures).
 
 Budgets
